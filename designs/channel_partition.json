@@ -1,0 +1,48 @@
+{
+  "top": "channel_partition",
+  "files": [
+    "rtl/knifefish_pkg.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/clock_gate.sv",
+    "rtl/channel_aligner.sv",
+    "rtl/cluster_cut.sv",
+    "rtl/histogram_engine.sv",
+    "rtl/rate_counters.sv",
+    "rtl/partition_registers.sv",
+    "rtl/channel_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.316, "target_ns": 8.316}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "knifefish_tb",
+    "files": [
+      "rtl/sram_1p_512x32.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/ahb_slave.sv",
+      "rtl/ahb_bridge.sv",
+      "rtl/register_bus.sv",
+      "rtl/calibration_engine.sv",
+      "rtl/trigger_output.sv",
+      "rtl/l1_ring.sv",
+      "rtl/daq_readout.sv",
+      "rtl/knifefish.sv",
+      "tb/knifefish_tb.sv"
+    ],
+    "instance": "dut.u_partition0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/knifefish_model.py",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/channel_partition/config.mk", "sdc": ["constraints/channel_partition.sdc"]},
+  "goal": {"figure": "bench_histogram_updates_per_crossing", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,306 @@
+Knifefish-LBS interface
+=======================
+
+This document gives what you see at the ports and registers of ``knifefish``
+and of its partition ``channel_partition``. Cycle numbers count ``clk``
+cycles. Cycle S is the cycle in which ``bx_strobe`` is high, and edge E\ *k*
+is the ``clk`` edge that ends cycle S+\ *k*.
+
+Top-level ports
+---------------
+
+================================  =====  ============================================================
+Port                              Dir    Function
+================================  =====  ============================================================
+``clk``                           in     Main clock, 120.24 MHz (8.316 ns)
+``rst_n``                         in     Main reset, active low, asynchronous assertion
+``bx_strobe``                     in     High in the cycle in which the samplers present a crossing
+``l1a``                           in     Level-1 accept, sampled only in a cycle with ``bx_strobe`` high
+``strip_hit[95:0]``               in     Hit flag of strip *i* in bit *i*
+``strip_phase[479:0]``            in     5-bit phase of strip *i* in bits 5\ *i*\ +4 to 5\ *i*
+``trig_data[31:0]``               out    Trigger beat
+``trig_valid``                    out    High in the three beats of a frame
+``trig_first``                    out    High in beat 0 of a frame
+``daq_data[15:0]``                out    DAQ word
+``daq_valid``                     out    A DAQ word is offered
+``daq_last``                      out    The offered word is the last of its event
+``daq_ready``                     in     The receiver takes the offered word at the next edge
+``hclk``                          in     AHB clock, 50 MHz, asynchronous to ``clk``
+``hresetn``                       in     AHB reset, active low
+``hsel`` ... ``hready``           in     AHB-Lite slave inputs (``haddr[31:0]``, ``htrans[1:0]``,
+                                         ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
+                                         ``hmastlock``, ``hwdata[31:0]``)
+``hrdata[31:0]``, ``hreadyout``,  out    AHB-Lite slave outputs
+``hresp``
+``scan_en``, ``test_mode``        in     Scan shift enable, test mode
+``scan_in[18:0]``                 in     Scan chain inputs (bits 4\ *p* to 4\ *p*\ +3 for partition *p*,
+                                         16 and 17 the top ``clk`` chains, 18 the ``hclk`` chain)
+``scan_out[18:0]``                out    Scan chain outputs, numbered as ``scan_in``
+================================  =====  ============================================================
+
+Strobe and crossing number
+--------------------------
+
+A strobe is accepted when it comes at least three cycles after the
+previous accepted strobe. A strobe less than three cycles after it is
+ignored and counted in ``BX_ERRORS``. Accepted strobes are numbered from 0
+after each main reset, modulo 4096. This is the crossing number.
+
+Trigger output
+--------------
+
+Each accepted strobe in cycle S gives one frame of 96 bits, in three beats.
+
+=====  ==========  ==================
+Beat   Cycle       ``trig_data`` bit *i*
+=====  ==========  ==================
+0      S+7         strip *i*
+1      S+8         strip 32+\ *i*
+2      S+9         strip 64+\ *i*
+=====  ==========  ==================
+
+``trig_valid`` is high in the three beats and ``trig_first`` in beat 0.
+Outside a frame, ``trig_valid``, ``trig_first`` and ``trig_data`` are 0.
+
+A strip's bit in the frame of crossing *n* is 1 when one of these holds,
+with D the strip's programmed delay:
+
+* crossing *n* - D had a hit on the strip inside the acceptance window
+  whose phase plus the offset is below 32;
+* crossing *n* - D - 1 had a hit on the strip inside the window whose
+  phase plus the offset is 32 or more (the hit is carried into the next
+  crossing).
+
+Then the cluster cut removes every 1 whose run of adjacent 1s among the 96
+strips is wider than the programmed cut C. Strips beyond 0 and 95 read as 0.
+
+A hit that stays in its crossing appears in the last beat 9 cycles after
+its strobe cycle, and a carried hit 12 cycles after, plus 3 cycles for each
+crossing of delay when strobes come every third cycle.
+
+The acceptance window compares the raw phase, as captured, with the
+strip's window: the hit is inside when (phase - ``WIN_START``) mod 32 is at
+most ``WIN_WIDTH_M1``. The histogram and the calibration result use the same
+raw phase, so a calibrated start can be written to ``WIN_START`` unchanged.
+
+Level-1 readout
+---------------
+
+Every frame is stored in the level-1 ring, at slot *n* mod 512 for the
+frame of crossing *n*, as a 128-bit word.
+
+===========  ==============================================
+Bits         Content
+===========  ==============================================
+95:0         Frame bits, strip *i* in bit *i*
+107:96       Crossing number of the frame
+127:108      Number of 1s in the frame for each partition,
+             5 bits each, partition 0 in bits 112:108
+===========  ==============================================
+
+An ``l1a`` that is high with an accepted strobe of crossing *c* is a
+trigger for the frame of crossing *c* - L, with L the programmed
+``L1_LATENCY`` (4 to 500). The latency counts from the frame's crossing
+number, so a strip's delay and carry are not compensated. Up to 8 events
+wait in the event FIFO. A trigger that finds the FIFO full is dropped,
+counted in ``DAQ_DROPPED``, and the next event carries the dropped flag.
+A trigger whose frame was not written since the last main reset (crossing
+*c* < L) is sent with the not-written flag, and its payload is not defined.
+
+Each event is 10 words on ``daq_data``. A word is transferred at an edge
+where ``daq_valid`` and ``daq_ready`` are both high. While ``daq_valid`` is
+high and ``daq_ready`` is low, the word and ``daq_last`` hold.
+
+=====  ===========================================================
+Word   Content
+=====  ===========================================================
+0      [15:12] marker 4'hA, [11] not written, [10] dropped before,
+       [9:0] event number (events queued since reset, modulo 1024)
+1      [11:0] crossing number of the frame (*c* - L mod 4096), [15:12] 0
+2-9    Ring word bits 16\ *k*\ +15 to 16\ *k* in word 2+\ *k*
+=====  ===========================================================
+
+``daq_last`` is high with word 9. A main reset in the middle of an event
+ends it without ``daq_last``, and the next event begins with word 0, whose
+marker tells the receiver where it starts.
+
+AHB-Lite slave
+--------------
+
+The slave serves word transfers (``hsize`` = 2, ``haddr[1:0]`` = 0). Any
+other size or alignment gets an ERROR response. IDLE and BUSY transfers get
+a zero-wait OKAY response. ``hburst``, ``hprot`` and ``hmastlock`` are not
+used. Each transfer inserts wait states until the ``clk`` side has answered,
+at most 12 ``clk`` cycles plus the synchronizer delays. An ERROR response is
+the usual two-cycle one. ``haddr[31:16]`` is not decoded.
+
+=================  ===============================================
+Address            Target
+=================  ===============================================
+0x0000 - 0x0FFF    Top registers
+0x1000 - 0x1FFF    Partition 0 bus, word address ``haddr[11:2]``
+0x2000 - 0x2FFF    Partition 1
+0x3000 - 0x3FFF    Partition 2
+0x4000 - 0x4FFF    Partition 3
+0x5000 - 0x5FFF    Write to all four partitions' registers at once
+other              ERROR
+=================  ===============================================
+
+A read of the broadcast range, or a write to a bin address (partition word
+address 0x000 to 0x2FF) in any partition range, gets an ERROR.
+
+Top registers
+-------------
+
+======  ===============  ====  ===========  ===============================================
+Offset  Name             Type  Reset        Fields
+======  ===============  ====  ===========  ===============================================
+0x000   ``ID``           RO    0x4B464C42   Fixed identifier
+0x004   ``HIST_CTRL``    RW    0            [0] RUN, [1] CLEAR (write 1 to start; reads 1
+                                            while a clear runs). Every write is also written
+                                            to ``HIST_CTRL`` of all four partitions
+0x008   ``CAL_CTRL``     RW    0x020        [5:0] WIDTH W (1 to 32), [8] START (write 1;
+                                            reads 1 while calibration runs)
+0x00C   ``L1_LATENCY``   RW    4            [8:0] L, 4 to 500
+0x010   ``DAQ_DROPPED``  RO    0            [15:0] triggers dropped, saturating
+0x014   ``BX_ERRORS``    RO    0            [15:0] strobes ignored, saturating
+0x018   ``BX_COUNT``     RO    0            [11:0] crossing number of the latest strobe
+0x01C   ``EVENT_COUNT``  RO    0            [9:0] events queued since reset, modulo 1024
+0x400   ``CAL_RESULT``   RO    0            One word for each channel *ch* = 0 to 95 at
++ 4ch                                       0x400 + 4\ *ch*: [4:0] START, [5] NO_HITS
+======  ===============  ====  ===========  ===============================================
+
+A write of WIDTH outside 1 to 32, or of L outside 4 to 500, gets an ERROR
+and changes nothing.
+
+Access rules
+------------
+
+The histogram SRAMs are shared by the engines, bin reads, calibration and
+clear. The register bus keeps them apart by refusing these with ERROR, and
+the refused access changes nothing:
+
+* a bin read while RUN is 1 or a clear runs;
+* a write of START while RUN is 1, while a clear runs, or while calibration
+  runs;
+* a write of ``HIST_CTRL`` with RUN or CLEAR set while calibration runs.
+
+A clear lasts 384 cycles in each partition from the cycle after the write
+reaches it. Updates stop during a clear, and a CLEAR written during a clear
+is ignored. Calibration first reads ``HIST_STATUS`` of each partition until
+both halves are idle, then computes channels 0 to 95 in order. A bin read
+over AHB during calibration is served between its reads. A read of
+``CAL_RESULT`` during calibration returns the old or the new value.
+
+Partition ports
+---------------
+
+================================  =====  ====================================================
+Port                              Dir    Function
+================================  =====  ====================================================
+``clk``, ``rst_n``                in     Main clock, synchronized reset from the top
+``bx_crossing``                   in     Accepted strobe, registered by the top at E0
+``strip_hit[23:0]``               in     Hit flags of the partition's strips
+``strip_phase[119:0]``            in     Phases, strip *i* in bits 5\ *i*\ +4 to 5\ *i*
+``hit_out[23:0]``                 out    Frame bits after the cluster cut, valid after E5
+``edge_lo_out[1:0]``              out    Own aligned strips 0 and 1, valid after E3
+``edge_hi_out[1:0]``              out    Own aligned strips 22 and 23, valid after E3
+``edge_lo_in[1:0]``               in     Lower neighbour's strips 22 and 23 (0 in partition 0)
+``edge_hi_in[1:0]``               in     Upper neighbour's strips 0 and 1 (0 in partition 3)
+``bus_valid``, ``bus_write``,     in     Bus request, one per cycle
+``bus_addr[9:0]``,
+``bus_wdata[31:0]``
+``bus_rdata[31:0]``,              out    Read response
+``bus_rvalid``
+``scan_en``, ``test_mode``,       in     Scan controls and chain inputs
+``scan_in[3:0]``
+``scan_out[3:0]``                 out    Scan chain outputs
+================================  =====  ====================================================
+
+Every partition input is captured in a register at the pin, and every
+output is driven from a register. A read request in cycle *t* returns
+``bus_rdata`` with ``bus_rvalid`` high in cycle *t*\ +4, in request order.
+Writes give no response.
+
+Partition registers
+-------------------
+
+==============  =================  ====  ==========  ===========================================
+Word address    Name               Type  Reset       Fields
+==============  =================  ====  ==========  ===========================================
+0x000 - 0x2FF   ``BIN``            RO    --          Histogram count of strip *s*, phase *b* at
+                                                     32\ *s* + *b*
+0x300 + s       ``STRIP_CFG``      RW    0x00007C00  [4:0] OFFSET, [9:5] WIN_START,
+                                                     [14:10] WIN_WIDTH_M1, [21:16] DELAY
+0x318           ``CUT``            RW    0           [1:0] 0 or 3 off, 1 cut C = 1, 2 cut C = 2
+0x319           ``RATE_GATE``      RW    10          [4:0] k, gate of 2\ :sup:`k` crossings,
+                                                     k at most 20
+0x31A           ``HIST_CTRL``      RW    0           [0] RUN, [1] CLEAR (reads 1 while clearing)
+0x31B           ``HIST_STATUS``    RO    0           [0] half 0 busy, [1] half 1 busy,
+                                                     [2] half 0 overflow, [3] half 1 overflow
+0x31C           ``HIST_DROPPED0``  RO    0           Hits of strips 0 to 11 not served,
+                                                     saturating at 2\ :sup:`32`-1
+0x31D           ``HIST_DROPPED1``  RO    0           The same for strips 12 to 23
+0x320 + s       ``RATE``           RO    0           [23:0] raw hits of strip *s* in the last
+                                                     complete gate, saturating
+==============  =================  ====  ==========  ===========================================
+
+A DELAY above ``DELAY_DEPTH``-1 is stored as ``DELAY_DEPTH``-1, and a
+RATE_GATE above 20 as 20. Reads of other addresses return 0, and writes to
+them are ignored. A half is busy while RUN is 1 or a clear runs.
+
+Histogram
+---------
+
+Each half serves 12 strips: half 0 strips 0 to 11, half 1 strips 12 to 23.
+At every crossing each hit (``strip_hit`` = 1) of the half's strips is
+pending with its raw phase. One pending hit is served each cycle, in
+round-robin order from the strip after the last one served. The hits still
+pending at the next crossing are dropped and counted. With a strobe every
+third cycle, each half serves 3 hits a crossing. The served hit adds 1 to
+word 32\ *s* + phase. When an update reads a count with bit 31 set, the half
+stops counting and sets its overflow flag, which only a main reset or a
+clear removes. The engines count only while RUN is 1.
+
+Rate counters
+-------------
+
+Each strip's counter adds its raw hits over a gate of 2\ :sup:`k` accepted
+crossings. At the end of each gate the count is copied to ``RATE`` and the
+counter restarts. Counts saturate at 2\ :sup:`24`-1.
+
+Configuration changes
+---------------------
+
+A register write takes effect at the edge that stores it. A change of a
+strip's OFFSET, window or DELAY while hits flow affects the crossings
+aligned after that edge. Hits already in the delay line are read at the
+new tap, so up to D crossings of that strip may be lost or repeated.
+
+Resets
+------
+
+==========  ========================  ================================================
+Reset       Minimum length            What it clears
+==========  ========================  ================================================
+``rst_n``   32 ``clk`` cycles         Every ``clk``-domain register: partitions, top
+                                      registers, crossing number, ring fill state,
+                                      event FIFO, DAQ output, calibration state and
+                                      results. SRAM contents are kept and are not
+                                      defined after power-up
+``hresetn`` 8 ``hclk`` cycles         The AHB slave and the ``hclk`` side of the bridge
+==========  ========================  ================================================
+
+While ``rst_n`` is low, ``trig_valid``, ``trig_first``, ``trig_data``,
+``daq_valid``, ``daq_last`` and ``daq_data`` are 0, and every AHB transfer
+ends with ERROR. Transfers still get ERROR for a few ``hclk`` cycles after
+``rst_n`` rises, until the ``hclk`` side has seen the release.
+
+While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is OKAY and no
+transfer is accepted. A transfer whose address phase comes in the first
+``hclk`` cycle after ``hresetn`` rises is accepted: its data phase is held
+with ``hreadyout`` low until the slave is out of reset, and it is then
+performed.
+
+A transfer in flight when either reset asserts is performed whole or not at
+all. A read may then end OKAY with data read before the reset.
