@@ -24,24 +24,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.316, "target_ns": 8.316},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.316,
+      "target_ns": 8.316
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "knifefish_tb",
-    "files": ["tb/knifefish_tb.sv"],
+    "files": [
+      "tb/knifefish_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/knifefish_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "channel_partition"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/knifefish/config.mk", "sdc": ["constraints/knifefish.sdc"]},
-  "goal": {"figure": "bench_trigger_strips_per_crossing", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/knifefish/config.mk",
+    "sdc": [
+      "constraints/knifefish_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_trigger_strips_per_crossing",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -43,8 +43,11 @@ Strobe and crossing number
 
 A strobe is accepted when it comes at least three cycles after the
 previous accepted strobe. A strobe less than three cycles after it is
-ignored and counted in ``BX_ERRORS``. Accepted strobes are numbered from 0
-after each main reset, modulo 4096. This is the crossing number.
+ignored and counted in ``BX_ERRORS``, and the strip inputs and ``l1a`` of its
+cycle are ignored with it. The first strobe after a main reset is always
+accepted. Accepted strobes are numbered from 0 after each main reset, modulo
+4096. This is the crossing number. A gap of more than three cycles is
+allowed, and a crossing without a strobe gives no frame.
 
 Trigger output
 --------------
@@ -60,7 +63,8 @@ Beat   Cycle       ``trig_data`` bit *i*
 =====  ==========  ==================
 
 ``trig_valid`` is high in the three beats and ``trig_first`` in beat 0.
-Outside a frame, ``trig_valid``, ``trig_first`` and ``trig_data`` are 0.
+Outside a frame, ``trig_valid``, ``trig_first`` and ``trig_data`` are 0. With
+a strobe every third cycle the frames follow each other without a gap.
 
 A strip's bit in the frame of crossing *n* is 1 when one of these holds,
 with D the strip's programmed delay:
@@ -100,16 +104,28 @@ Bits         Content
 
 An ``l1a`` that is high with an accepted strobe of crossing *c* is a
 trigger for the frame of crossing *c* - L, with L the programmed
-``L1_LATENCY`` (4 to 500). The latency counts from the frame's crossing
-number, so a strip's delay and carry are not compensated. Up to 8 events
-wait in the event FIFO. A trigger that finds the FIFO full is dropped,
-counted in ``DAQ_DROPPED``, and the next event carries the dropped flag.
-A trigger whose frame was not written since the last main reset (crossing
-*c* < L) is sent with the not-written flag, and its payload is not defined.
+``L1_LATENCY`` (4 to 500), as it stands at the edge that samples the
+``l1a``. The latency counts from the frame's crossing number, so a strip's
+delay and carry are not compensated. A trigger whose frame was not written
+since the last main reset is sent with the not-written flag, and its
+payload is not defined. That is the case when fewer than L strobes have been
+accepted since the reset, that is *c* < L with *c* counted from the reset
+without the modulo. An ``l1a`` in the first crossing after reset is
+therefore queued with the not-written flag and crossing number 4096 - L.
+
+Up to 8 events wait in the event FIFO, the one on ``daq_data`` included. A
+trigger is counted against the FIFO at the edge that samples its ``l1a``, and
+an event leaves the FIFO at the edge that transfers its word 9. When both
+happen at one edge, the event has left and the trigger is queued. A trigger
+that finds 8 events in the FIFO is dropped and counted in ``DAQ_DROPPED``. It
+takes no event number, and the next event queued carries the dropped flag,
+however many triggers were dropped before it.
 
 Each event is 10 words on ``daq_data``. A word is transferred at an edge
 where ``daq_valid`` and ``daq_ready`` are both high. While ``daq_valid`` is
-high and ``daq_ready`` is low, the word and ``daq_last`` hold.
+high and ``daq_ready`` is low, the word and ``daq_last`` hold. Events go out
+in the order of their triggers, and ``daq_valid`` may be low between two
+words. The first event after a main reset has event number 0.
 
 =====  ===========================================================
 Word   Content
@@ -134,6 +150,12 @@ used. Each transfer inserts wait states until the ``clk`` side has answered,
 at most 12 ``clk`` cycles plus the synchronizer delays. An ERROR response is
 the usual two-cycle one. ``haddr[31:16]`` is not decoded.
 
+The slave takes an address phase in a cycle in which ``hsel``, ``hready`` and
+``htrans[1]`` are high. It uses the ``hready`` input as it is given and never
+assumes that it follows ``hreadyout``. Transfers are performed one at a time
+and in order, and a transfer ends OKAY only after its access has been
+performed, so a read always sees every earlier write.
+
 =================  ===============================================
 Address            Target
 =================  ===============================================
@@ -147,7 +169,10 @@ other              ERROR
 =================  ===============================================
 
 A read of the broadcast range, or a write to a bin address (partition word
-address 0x000 to 0x2FF) in any partition range, gets an ERROR.
+address 0x000 to 0x2FF) in any partition range, gets an ERROR. A broadcast
+write reaches the four partitions in the same ``clk`` cycle. In the top
+range, reads of unused offsets return 0, and writes to them or to a
+read-only register are ignored with OKAY.
 
 Top registers
 -------------
@@ -171,7 +196,12 @@ Offset  Name             Type  Reset        Fields
 ======  ===============  ====  ===========  ===============================================
 
 A write of WIDTH outside 1 to 32, or of L outside 4 to 500, gets an ERROR
-and changes nothing.
+and changes nothing. The top ``HIST_CTRL`` CLEAR bit reads 1 until every
+partition has finished its clear. A calibration uses the WIDTH that stands
+when START is written, and a write of ``CAL_CTRL`` without START while
+calibration runs changes only the WIDTH of the next one. The saturating
+counters stop at 0xFFFF. ``BX_COUNT`` reads the crossing number of the
+latest accepted strobe, and 0 before the first one.
 
 Access rules
 ------------
@@ -185,12 +215,24 @@ the refused access changes nothing:
   runs;
 * a write of ``HIST_CTRL`` with RUN or CLEAR set while calibration runs.
 
+RUN and a running clear here mean those of the top or of any partition. The
+rules apply alike to the top ``HIST_CTRL`` and to a write of a partition's
+``HIST_CTRL`` through its own range or the broadcast range, because every
+one of them reaches the same SRAM ports. A write to a partition's
+``HIST_CTRL`` does not change the top ``HIST_CTRL``.
+
 A clear lasts 384 cycles in each partition from the cycle after the write
 reaches it. Updates stop during a clear, and a CLEAR written during a clear
-is ignored. Calibration first reads ``HIST_STATUS`` of each partition until
-both halves are idle, then computes channels 0 to 95 in order. A bin read
-over AHB during calibration is served between its reads. A read of
-``CAL_RESULT`` during calibration returns the old or the new value.
+is ignored. A write with RUN and CLEAR both set starts the clear, and
+counting begins when the clear ends. Calibration first reads
+``HIST_STATUS`` of each partition until both halves are idle, then computes
+channels 0 to 95 in order. A bin read over AHB during calibration is served
+between its reads, and their order is free. A read of ``CAL_RESULT`` during
+calibration returns the old or the new value.
+
+A bin read is served through port A while the half is idle. The register
+bus never sends a partition a bin read while the half is busy, and a
+partition that receives one returns undefined data.
 
 Partition ports
 ---------------
@@ -247,7 +289,8 @@ Word address    Name               Type  Reset       Fields
 
 A DELAY above ``DELAY_DEPTH``-1 is stored as ``DELAY_DEPTH``-1, and a
 RATE_GATE above 20 as 20. Reads of other addresses return 0, and writes to
-them are ignored. A half is busy while RUN is 1 or a clear runs.
+them are ignored. A half is busy while RUN is 1 or a clear runs. Fields
+outside those listed read 0.
 
 Histogram
 ---------
@@ -255,19 +298,38 @@ Histogram
 Each half serves 12 strips: half 0 strips 0 to 11, half 1 strips 12 to 23.
 At every crossing each hit (``strip_hit`` = 1) of the half's strips is
 pending with its raw phase. One pending hit is served each cycle, in
-round-robin order from the strip after the last one served. The hits still
-pending at the next crossing are dropped and counted. With a strobe every
-third cycle, each half serves 3 hits a crossing. The served hit adds 1 to
-word 32\ *s* + phase. When an update reads a count with bit 31 set, the half
-stops counting and sets its overflow flag, which only a main reset or a
-clear removes. The engines count only while RUN is 1.
+round-robin order from the strip after the last one served. After a main
+reset the order starts at the half's first strip, and a clear leaves it as
+it is. The hits still pending at the next accepted strobe are dropped and
+counted, so a half serves one hit for every cycle between two accepted
+strobes. With a strobe every third cycle, each half serves 3 hits a
+crossing. The served hit adds 1 to word 32\ *s* + phase.
+
+When an update reads a count with bit 31 set, its own increment is written,
+the half stops counting and sets its overflow flag, which only a main reset
+or a clear removes. At most the two updates served after it are still
+written. A stopped half neither counts nor drops hits.
+
+The engines count only while RUN is 1. The crossings that count are those
+whose strobe comes after the RUN write reaches the partition. When RUN goes
+to 0, hits still pending are discarded without being counted as dropped.
+Hits that come during a clear are neither counted nor dropped. A clear
+leaves both ``HIST_DROPPED`` counters as they are, and only a main reset
+sets them to 0.
 
 Rate counters
 -------------
 
 Each strip's counter adds its raw hits over a gate of 2\ :sup:`k` accepted
 crossings. At the end of each gate the count is copied to ``RATE`` and the
-counter restarts. Counts saturate at 2\ :sup:`24`-1.
+counter restarts. Counts saturate at 2\ :sup:`24`-1. Gates are counted
+from the main reset. With the accepted crossings numbered from 0 after the
+reset, without the modulo, a gate ends with every crossing whose number plus
+1 is a multiple of 2\ :sup:`k`. A write of ``RATE_GATE`` does not restart
+the count, so the first gate after it runs from the end of the previous gate
+to the next end under the new k, and may be shorter or longer than
+2\ :sup:`k` crossings. A read of ``RATE`` at the end of a gate returns the
+old or the new value.
 
 Configuration changes
 ---------------------
@@ -275,26 +337,55 @@ Configuration changes
 A register write takes effect at the edge that stores it. A change of a
 strip's OFFSET, window or DELAY while hits flow affects the crossings
 aligned after that edge. Hits already in the delay line are read at the
-new tap, so up to D crossings of that strip may be lost or repeated.
+new tap, so up to D crossings of that strip may be lost or repeated. A hit
+carried before an OFFSET change still joins the next crossing.
+
+A change of ``CUT`` applies to the frames cut after the edge that stores
+it. A broadcast write of ``CUT`` or ``STRIP_CFG`` reaches every partition in
+the same cycle, so no frame is cut with the old value in one partition and
+the new value in another. A change of ``L1_LATENCY`` applies to the triggers
+sampled after it, and triggers already queued keep their frame. The
+bridge delay is not fixed, so the crossing at which an AHB write lands is
+known only to within a few crossings. A check of exact frames, counts or
+events must keep the inputs quiet around such a write, or leave those
+crossings out.
 
 Resets
 ------
 
-==========  ========================  ================================================
-Reset       Minimum length            What it clears
-==========  ========================  ================================================
-``rst_n``   32 ``clk`` cycles         Every ``clk``-domain register: partitions, top
-                                      registers, crossing number, ring fill state,
-                                      event FIFO, DAQ output, calibration state and
-                                      results. SRAM contents are kept and are not
-                                      defined after power-up
-``hresetn`` 8 ``hclk`` cycles         The AHB slave and the ``hclk`` side of the bridge
-==========  ========================  ================================================
+===========  =====================  ================================================
+Reset        Minimum length         What it clears
+===========  =====================  ================================================
+``rst_n``    32 ``clk`` cycles      Every ``clk``-domain register: partitions, top
+                                    registers, crossing number, ring fill state,
+                                    event FIFO, DAQ output, calibration state and
+                                    results. SRAM contents are kept and are not
+                                    defined after power-up
+``hresetn``  8 ``hclk`` cycles      The AHB slave and the ``hclk`` side of the
+                                    bridge
+===========  =====================  ================================================
+
+Each reset alone leaves the other domain running. While ``hresetn`` alone is
+low, triggers, histograms, rate counters, DAQ events and every register keep
+running and keep their values. While ``rst_n`` alone is low, the AHB slave
+keeps answering. Both resets together clear both domains, and each must
+still meet its own minimum length.
 
 While ``rst_n`` is low, ``trig_valid``, ``trig_first``, ``trig_data``,
 ``daq_valid``, ``daq_last`` and ``daq_data`` are 0, and every AHB transfer
 ends with ERROR. Transfers still get ERROR for a few ``hclk`` cycles after
-``rst_n`` rises, until the ``hclk`` side has seen the release.
+``rst_n`` rises, until the ``hclk`` side has seen the release. A transfer
+whose address phase comes 6 or more ``hclk`` cycles after ``rst_n`` rises is
+served, because the release passes the 2-stage ``clk`` synchronizer, one
+register and the 2-stage ``hclk`` synchronizer in at most 3 x 8.316 + 3 x 20
+= 85 ns. A transfer that starts before the ``hclk`` side has seen the
+release gets ERROR and changes nothing.
+
+A strobe that comes 4 or more ``clk`` cycles after ``rst_n`` rises is
+accepted, and the first one is crossing 0 with its strips and its ``l1a``.
+The release takes 2 cycles through the synchronizer and one more through
+the partition reset register. An earlier strobe may be ignored, and it is not
+counted in ``BX_ERRORS``.
 
 While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is OKAY and no
 transfer is accepted. A transfer whose address phase comes in the first
@@ -303,4 +394,26 @@ with ``hreadyout`` low until the slave is out of reset, and it is then
 performed.
 
 A transfer in flight when either reset asserts is performed whole or not at
-all. A read may then end OKAY with data read before the reset.
+all. A read may then end OKAY with data read before the reset. The outcomes,
+in order of the step that the transfer has reached:
+
+=====================================  =============================================
+Transfer meets                         Outcome
+=====================================  =============================================
+``rst_n`` before the ``clk`` side      ERROR, access not performed
+takes the request
+``rst_n`` after the ``clk`` side took  ERROR, or OKAY if ``ack`` was raised before
+the request                            the reset. The access was performed whole or
+                                       not at all
+``rst_n`` after the ``hclk`` side saw  OKAY, read data from before the reset
+``ack``
+``hresetn`` at any step                The transfer ends with ``hreadyout`` high and
+                                       OKAY, the reset values, and ``hrdata`` is not
+                                       defined. The ``clk`` side performs an access
+                                       that it has taken whole, and never takes a
+                                       request whose fields are changing
+Both resets                            As ``hresetn``
+=====================================  =============================================
+
+After any of these a written register holds its old or its new value, never
+another one.

@@ -12,8 +12,9 @@ module sram_2p_512x32 (
 );
 
     // The macro has no conflict handling, so a read and a write of one word on one edge is a design fault.
+    // Compare with === so that unknown enables before reset are not reported as a conflict.
     always @(posedge read_clk) begin
-        assert (!(read_enable && write_enable && read_addr == write_addr))
+        assert (!(read_enable === 1'b1 && write_enable === 1'b1 && read_addr === write_addr))
             else $error("sram_2p_512x32: read and write of word %0d on one edge", read_addr);
     end
 

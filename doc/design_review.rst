@@ -1,0 +1,184 @@
+Knifefish-LBS design review
+===========================
+
+The design was reviewed from its first specification before design work,
+and every finding below was shown on a worked case. The specification
+carries each fix. R14 to R18 were found later by reading the fixed
+specification, and were fixed the same way. The last column names the run or
+check that must show the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 33 8 32 20
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Histogram read and write meet on one word
+     - A strip served in the last slot of one crossing and the first of the
+       next, with the same phase, makes port A read word 177 on the edge where
+       port B writes it. A clear against a bin read does the same. The macro
+       has no conflict handling and its model hides the conflict.
+     - serious
+     - Port A does not read in a bypass cycle. Bin reads and calibration are
+       refused during a clear.
+     - Run ``histogram_same_bin``, assertion in ``sram_2p_512x32``
+   * - R2
+     - Bypass value wraps, and is stale after a clear
+     - With R = 2\ :sup:`32`-1 the bypass writes R+2 = 1. After a clear the
+       first update of the last bin written takes the old R+2.
+     - serious
+     - The half stops and flags overflow when it reads bit 31 set, so nothing
+       wraps. The bypass fires only after an update of the same address in
+       the previous cycle, with a valid bit cleared by clear, stop and reset.
+     - ``histogram_engine`` unit bench: counts near 2\ :sup:`31`, same-bin
+       chains, same bin right after a clear
+   * - R3
+     - Histogram loop has no margin across the SRAM pin row
+     - Read data at 6.97 ns derated and ``B_DIN`` setup of -0.74 ns leave
+       about 1.8 ns. A saturating increment gathered and fanned out across the
+       657 um row needs about 1.84 ns.
+     - serious
+     - Plain increment and a final bypass mux only, tree root at the row's
+       middle, ``A_CLK`` about 0.4 ns ahead of ``B_CLK``.
+     - Placed trial of the engine against the real pins, slow corner
+   * - R4
+     - SRAM ports shared by engine, bin reads, calibration and clear
+     - Run set during calibration makes calibration sum live bins. A clear
+       during a bin read writes back a word read for the AHB.
+     - serious
+     - The register bus refuses with ERROR bin reads and calibration start
+       while running or clearing, and run or clear while calibrating.
+       Calibration starts only when every partition reports idle.
+     - Run ``access_rules``
+   * - R5
+     - Carried hits use the whole latency limit
+     - Offset 20 and phase 15 carry a hit into the next crossing, and its last
+       beat leaves 12 cycles after its strobe cycle at D = 0. The three spare
+       cycles of the first version did not exist.
+     - serious
+     - Beat 0 leaves at E6 straight from ``hit_out``. There are no spare
+       cycles, and a stage added for timing is paid for on the same path.
+     - Run ``latency_carry`` at D = 0 and D = ``DELAY_DEPTH``-1, at most
+       12 + 3D
+   * - R6
+     - Bridge fields change under a one-sided reset
+     - ``hresetn`` asserts 3.6 ns before the ``clk`` side samples the held
+       fields. Bits on short reset paths read 0 and the others keep their
+       value, so a write lands at another address. A main reset during a read
+       ends it OKAY with cleared data.
+     - serious
+     - Hold registers and synchronizer stages have no reset. The ``clk`` side
+       captures the fields when it sees ``req`` rise. Accesses end within 12
+       cycles. Minimum resets of 32 ``clk`` and 8 ``hclk`` cycles.
+     - Run ``bridge_resets``, with register contents checked as well as the
+       response
+   * - R7
+     - Level-1 latency 1 reads a slot not yet written
+     - At L = 1 the trigger for crossing *n* is read at E4 or E5, before the
+       word is written, so it returns crossing *n*-512.
+     - serious
+     - L from 4 to 500, with the write slot first in each crossing.
+     - Run ``l1_latency`` at L = 4 and L = 500
+   * - R8
+     - Ring slots not written since reset are read as data
+     - A trigger in the first 500 crossings after reset reads a slot from
+       before the reset and goes out unflagged. A 12-bit crossing check also
+       aliases after 4,096 crossings of backpressure.
+     - serious
+     - A fill counter marks not-written slots, and the FIFO holds data, not
+       slot numbers.
+     - Run ``l1_latency`` right after reset at L = 4 and L = 500
+   * - R9
+     - Event FIFO at long latency holds overwritten slots
+     - At L = 500 a slot is rewritten 12 crossings after its trigger, so with
+       10 words per event the sixth of eight back-to-back triggers finds its
+       slot overwritten.
+     - serious
+     - The word is copied into an 8-event FIFO in the first read slot after the
+       trigger.
+     - Run ``fifo_backpressure``: eight triggers at L = 500, ``daq_ready`` low
+       for 1,000 cycles
+   * - R10
+     - Trigger output registers far from their ports
+     - Registers in the spine's middle drive about 1 mm, much of it over the
+       SRAM block where no repeater fits, leaving about 0.15 ns of the 4.2 ns
+       budget.
+     - minor
+     - Trigger and DAQ output registers in the east strip next to their ports.
+     - Top placed timing of the output paths
+   * - R11
+     - Main reset cuts a DAQ event with no marker
+     - A reset after five words of an event leaves no ``daq_last``, and the
+       receiver merges it with the next event.
+     - minor
+     - Word 0 carries the fixed marker 4'hA, and the specification states the
+       cut.
+     - Run ``reset_mid_event``
+   * - R12
+     - Partition outline too small after clock tree and repair
+     - 16,000 cells are about 330,000 um2 synthesized and 375,000 to 407,000
+       um2 after tree and repair, 54 to 58% of a 1,020 um partition's free
+       core.
+     - minor
+     - Size from area: synthesized area times 1.2 at most 52% of the free
+       core, giving 1,070 um and a 2,200 x 2,800 um die.
+     - First synthesis area and the floorplan check
+   * - R13
+     - West partitions' pin zone faces the keep-out
+     - 105 um of the 290 um pin zone lay over the keep-out, so about 44 nets
+       turned inside the channel that carries the clock feed.
+     - minor
+     - Pin zone from x = 890 to 1,060 in the partition, clear of the keep-out
+       in both west placements.
+     - Floorplan check
+   * - R14
+     - First AHB transfer after ``hresetn`` is lost but answered OKAY
+     - An address phase in the first ``hclk`` cycle after ``hresetn`` rises is
+       accepted by the bus while the synchronized reset still holds the slave,
+       so the transfer is never performed and the master sees OKAY.
+     - serious
+     - The address phase is captured in registers reset directly by
+       ``hresetn``, and ``hreadyout`` stays low until the internal reset ends.
+     - Run ``first_access``
+   * - R15
+     - Level-1 latency from strip capture does not match the ring
+     - The ring stores hits after the programmed delay. With D = 10 and
+       L = 100 the natural read address returns the wrong crossing, and with
+       mixed delays no single frame holds the hits of one capture crossing.
+     - serious
+     - L counts from the frame's crossing number. Delay and carry are not
+       compensated, and the specification says so.
+     - Run ``l1_latency`` with mixed delays
+   * - R16
+     - Trigger outputs miss 4.2 ns at the mean clock arrival
+     - With registers at about 3.0 ns, 8.316 - 0.25 - 4.2 = 3.87 ns from the
+       ``clk`` port leaves almost nothing for clock-to-output, the port buffer
+       and OCV.
+     - serious
+     - Output registers on an early clock branch that arrives by about 2.9 ns,
+       with the latest sink at most 0.8 ns after it.
+     - Top output-path timing in flat timing and sign-off
+   * - R17
+     - Strip-input hold omits the clock delay ahead of the partition
+     - Strip data may change at 0 ns at the chip's ``clk`` port while the
+       partition clock pin sees the edge about 1.2 ns later. Only 10 um lie
+       between partition edge and die edge for repair, so flat timing fails
+       hold on all 576 strip inputs.
+     - serious
+     - Strip input delays are referred to the chip clock port by subtracting
+       the tap arrival (minimum about -1.2 ns at the slow corner), and
+       hold-buffer area is reserved inside the partition.
+     - Partition constraints and flat timing at both corners
+   * - R18
+     - Window and calibration result could refer to different phases
+     - With offset 8 and raw phases 10 to 13, calibration returns start 10,
+       but a window on the aligned phase (18 to 21) at start 10 rejects every
+       hit.
+     - serious
+     - The window compares the raw phase, the same phase as the histogram.
+     - Run ``calibration``

@@ -1,0 +1,811 @@
+Knifefish-LBS specification
+===========================
+
+Knifefish-LBS is the hit synchronizer of the barrel muon link board. It
+takes 96 RPC strips, each of which gives a hit flag and a 5-bit phase in
+every bunch crossing. It aligns the hits in time, removes wide clusters and
+sends the aligned hits to the trigger serializer as three 32-bit beats per
+crossing. It also keeps a phase histogram and a hit rate for every strip,
+finds the best phase window of every strip, and buffers 512 crossings for
+level-1 readout over a 16-bit DAQ link. You configure and read it over a
+32-bit AHB-Lite slave.
+
+The design is built in IHP SG13G2 and runs at 120.24 MHz, which is three
+main-clock cycles per bunch crossing (40.08 MHz). It is one channel
+partition, hardened once and placed four times, plus top logic, in about
+74,000 cells and 12 SRAMs.
+
+What you see at the ports and registers, cycle by cycle, is given in the
+Knifefish-LBS interface document. This specification gives the design
+behind it: the data flow, the pipeline, the memories, the clocks, the
+budgets and the floorplan.
+
+Data flow
+---------
+
+The 96 strips enter the four partitions, 24 strips each, on their outer
+edges. In every partition the same pipeline runs for all 24 strips:
+
+1. The channel aligner adds the strip's phase offset, tests the acceptance
+   window, moves a hit whose phase plus offset reaches 32 into the next
+   crossing, and delays the result by a whole number of crossings.
+2. The cluster cut removes every hit that belongs to a run of adjacent hit
+   strips wider than the programmed cut. It reads two edge strips from each
+   neighbouring partition, so the result is the same as a flat 96-strip cut.
+3. The 24 cut bits leave the partition on ``hit_out`` to the top.
+
+In parallel, the raw phase of every hit goes to one of the partition's two
+histogram engines, and its raw hit flag goes to the rate counters.
+
+At the top, the trigger output sends the 96-bit frame as three beats on
+``trig_data``, and the level-1 ring stores every frame. A level-1 accept
+(``l1a``) copies the frame of an earlier crossing into the event FIFO, from
+which the DAQ readout sends it as a 10-word event. The calibration engine
+reads the histograms and finds, for each strip, the phase window with the
+most hits. The AHB slave reaches all registers through a bridge to the main
+clock and the register bus.
+
+Levels, clocks and modes
+------------------------
+
+================  =======================  ==================================================
+Item              Name                     Notes
+================  =======================  ==================================================
+Top level         ``knifefish``            Top logic and four partition instances
+Partition level   ``channel_partition``    24 strips, hardened once, placed four times
+Instances         ``u_partition0`` to      ``u_partition``\ *p* serves strips 24\ *p* to
+                  ``u_partition3``         24\ *p*\ +23
+Main clock        ``clk``                  8.316 ns, the only clock inside a partition
+AHB clock         ``hclk``                 20 ns, asynchronous to ``clk``, top only
+Functional mode   ``func``                 Both clocks at their own period
+Shift mode        ``shift``                ``scan_en`` = 1, ``test_mode`` = 1, both clocks at
+                                           40 ns (25 MHz)
+Main reset        ``rst_n``                Active low, asserted asynchronously, released
+                                           through a 2-stage synchronizer on ``clk``
+AHB reset         ``hresetn``              Active low, released through a 2-stage
+                                           synchronizer on ``hclk``
+================  =======================  ==================================================
+
+The bunch clock is not a clock in the design. ``bx_strobe`` is an input
+synchronous to ``clk`` that is high in one cycle of every three, in the cycle
+in which the samplers present a new crossing. Every unit counts crossings
+from the accepted strobes. A strobe less than three cycles after the last
+accepted one is ignored and counted, and a missing strobe gives no frame.
+The SDC names the clocks ``clk`` and ``hclk`` in both modes.
+
+The sizing parameter is ``DELAY_DEPTH``, the number of stages in each
+strip's delay line. It is 32 by default and may be set from 16 to 48. It is
+fixed once from the first synthesis to bring the partition nearest 16,000
+cells, and the top instantiates the partition without overriding it. It
+sets the alignment range, not the throughput.
+
+Pipeline and latency
+--------------------
+
+Edge E\ *k* is the ``clk`` edge that ends cycle S+\ *k*, where S is the
+strobe cycle. The top registers ``bx_strobe`` at E0 and sends it to the
+partitions as ``bx_crossing``.
+
+======  =========  ===============================================================
+Edge    Level      Step
+======  =========  ===============================================================
+E0      partition  Strip hit and phase captured in the input registers (every
+                   cycle). The top registers ``bx_strobe`` as ``bx_crossing``
+E1      partition  Second input stage, ``bx_crossing`` registered
+E2      partition  Aligner: phase plus offset (the carry selects the next crossing),
+                   acceptance window on the raw phase, raw phase to the histogram
+E3      partition  Delay-line tap selected and registered, edge strips launched
+                   on ``edge_lo_out`` and ``edge_hi_out``
+E4      partition  Neighbour edge strips captured, own hits registered again
+E5      partition  Cluster cut result in the output registers (``hit_out``)
+E6      top        Beat 0 (strips 0 to 31) on ``trig_data`` straight from
+                   ``hit_out``. The 96-bit frame register loads for beats 1 and 2
+                   and for the level-1 ring
+E7      top        Beat 1 on ``trig_data``
+E8      top        Beat 2 on ``trig_data``
+======  =========  ===============================================================
+
+Latency is counted from the strobe cycle in which the sampler presents a hit
+to the cycle in which the last beat of the frame that carries it is on
+``trig_data``. The rule is:
+
+* A hit that stays in its own crossing takes 9 cycles (beat 2 is on
+  ``trig_data`` in cycle S+9).
+* A hit that the offset carries into the next crossing joins that crossing
+  at E2 and takes 12 cycles.
+* Both add 3 cycles for every crossing of programmed delay D when strobes
+  come every third cycle.
+
+A carried hit therefore sits exactly at the latency limit of 12
+cycles plus the delay. There are no spare cycles, so a stage added for
+timing anywhere on this path must be taken out elsewhere on the same path.
+
+Example: with offset 20 and raw phase 15 the sum is 35, so the hit is
+carried. At D = 0 its last beat is on ``trig_data`` 12 cycles after its
+strobe cycle. At D = 31 (``DELAY_DEPTH`` = 32) it is 12 + 3 x 31 = 105
+cycles. With raw phase 11 the sum is 31, the hit stays, and it takes 9
+cycles at D = 0.
+
+Partition units
+---------------
+
+=======================  ===================================================  ===========================
+Unit                     Function                                             Size driver
+=======================  ===================================================  ===========================
+``channel_aligner``      Per strip: 5-bit offset added modulo 32 with carry   Delay line of
+                         to the next crossing, circular acceptance window     ``DELAY_DEPTH`` stages per
+                         on the raw phase (start, width 1 to 32), whole-      strip, shifted once per
+                         crossing delay D of 0 to ``DELAY_DEPTH``-1           crossing behind a clock gate
+``cluster_cut``          Removes every hit in a run of adjacent hits wider    Reads five strips
+                         than the cut C (1 or 2, or off)
+``histogram_engine`` x2  12 strips each, one update per cycle, 3 per          One two-port SRAM each
+                         crossing, round-robin over pending hits
+``rate_counters``        24-bit raw-hit count per strip over a gate of        48 registers of 24 bits
+                         2\ :sup:`k` crossings, copied at the gate's end
+``partition_registers``  Configuration and status on the partition bus
+=======================  ===================================================  ===========================
+
+Channel aligner
+~~~~~~~~~~~~~~~
+
+The window compares the raw phase, as captured, with the strip's window, so
+the histogram, the calibration result and the window all refer to the same
+phase. A calibrated start can be written to ``WIN_START`` unchanged. The
+offset only decides whether the hit is carried into the next crossing.
+
+Example: with offset 8, hits at raw phases 10 to 13 and a calibration width
+of 4, calibration returns start 10. The window start 10 with
+``WIN_WIDTH_M1`` = 3 then accepts raw phases 10 to 13 and rejects 9 and 14.
+The aligned phases 18 to 21 stay below 32, so none of these hits is carried.
+
+The delay line holds the aligned bit of each of the last ``DELAY_DEPTH``
+crossings, and the tap selects the bit D crossings back. A change of D
+takes effect at the next tap selection, so hits already in the line are read
+at the new tap.
+
+Cluster cut
+~~~~~~~~~~~
+
+For C = 1 a hit survives only if neither neighbour is hit. For C = 2 a hit
+survives unless it has hits on both sides, or two hits in a row on one side.
+Strip *i* therefore reads strips *i*\ -2 to *i*\ +2. Each partition sends its own
+aligned strips 0, 1, 22 and 23 at E3 and receives the neighbours' two
+nearest strips at E4, so the cut sees the whole 96-strip frame. Partition 0's
+``edge_lo_in`` and partition 3's ``edge_hi_in`` are tied low, so strips
+beyond 0 and 95 read as not hit. Each partition applies its own ``CUT`` to
+its own strips.
+
+==========================  =====  =================================================
+Hit strips                  Cut    Result
+==========================  =====  =================================================
+22, 23, 24                  2      All removed (a run of 3 across partitions 0 and 1)
+23, 24                      2      Both kept
+23, 24                      1      Both removed
+46, 47, 48                  2      All removed (partitions 1 and 2)
+0, 1                        2      Both kept (strip -1 reads as not hit)
+93, 94, 95                  2      All removed
+94, 95                      1      Both removed
+23, 24, partition 0 off,    --     Strip 23 kept, strip 24 removed
+partition 1 at C = 1
+==========================  =====  =================================================
+
+Histogram engine
+~~~~~~~~~~~~~~~~
+
+Each partition has two engines, one per half of its strips. Each owns one
+two-port SRAM at address {strip[3:0], phase[4:0]}, so 384 of its 512 words
+are used. Port A reads at edge *k*, and port B writes the incremented count at
+edge *k*\ +1 to the address read at *k*. The loop is one cycle at the SRAM
+pins.
+
+At every crossing each raw hit of the half's strips becomes pending. One
+pending hit is served each cycle, in round-robin order from the strip after
+the last one served, starting at the half's first strip after reset. Hits
+still pending at the next accepted strobe are dropped and counted. With a
+strobe every third cycle each half serves 3 hits per crossing, so a partition
+makes 6 updates per crossing. A longer gap between strobes gives one more
+service cycle per extra cycle.
+
+The same-bin bypass covers two updates of one word in consecutive cycles.
+The engine registers the old value R used by each update, with a valid bit.
+When the next update has the same address, its new value is R+2, computed
+from the register, and port A does not read in that cycle, so a read never
+meets a write of the same word. The valid bit is cleared by a clear, when
+the half stops or RUN goes to 0, and by reset.
+
+For example, if strips 3, 4 and 5 of half 0 are hit in one crossing with
+strip 5 at phase 17, and only strip 5 at phase 17 in the next, then strip 5
+is served in the last cycle of the first crossing and in the first cycle of
+the next, both on word 177. The word then holds 2 more.
+
+Counts never wrap, so there is no saturation logic on the loop. When an
+update reads a count with bit 31 set, its increment is still written, the
+half stops counting and it raises a sticky overflow flag. At most the two
+updates after it are still written before the half stops, far below
+2\ :sup:`32`. A stopped half neither counts nor drops hits.
+
+A clear writes zeros to all 384 words through port B in 384 cycles while
+updates stop. It also clears the overflow flags and the bypass valid bit,
+but not the ``HIST_DROPPED`` counters, which only a main reset clears. Run
+and clear are global controls held at the top and written to every
+partition.
+
+The loop is the hardest path of the design. Its budget and layout are given
+under `Histogram loop`_.
+
+Rate counters
+~~~~~~~~~~~~~
+
+Each strip's counter adds its raw hits over a gate of 2\ :sup:`k` accepted
+crossings, with k from 0 to 20. At the end of the gate the counts go to the
+``RATE`` holding registers and the counters restart. Gates are aligned to
+the crossings counted since reset, so a write of ``RATE_GATE`` does not
+restart the gate, and the first gate after it can be longer or shorter than
+2\ :sup:`k`. Even that gate spans fewer than 2\ :sup:`21` crossings, so a
+21-bit count is enough and the 24-bit saturation is never reached.
+
+Top units
+---------
+
+======================  =================================================================
+Unit                    Function
+======================  =================================================================
+``ahb_slave``           32-bit AHB-Lite slave on ``hclk``. Word transfers only, wait
+                        states until the ``clk`` side answers
+``ahb_bridge``          4-phase request and acknowledge between ``hclk`` and ``clk``,
+                        with address, write data and read data held while the request
+                        is up
+``register_bus``        Top registers, partition buses, broadcast writes, bin reads and
+                        the access rules
+``calibration_engine``  Best window of width W for each of the 96 channels, results in
+                        a 96 x 6-bit table
+``trigger_output``      96-bit frame to three 32-bit beats with ``trig_valid`` and
+                        ``trig_first``
+``l1_ring``             Four single-port SRAMs as one 128-bit word per crossing,
+                        512 crossings deep
+``daq_readout``         Level-1 latency, 8-event FIFO and the 16-bit valid/ready output
+======================  =================================================================
+
+Calibration engine
+~~~~~~~~~~~~~~~~~~
+
+For each channel the engine finds the circular window of W bins (1 to 32)
+with the most hits, with ties going to the lowest start. The sum for start
+*s* covers bins *s* to *s*\ +W-1 modulo 32. The engine forms the first sum,
+then slides it one bin at a time by adding bin *s*\ +W and subtracting bin
+*s*, in a 37-bit register (32 bins of 32 bits). A channel whose 32 bins are
+all zero gets start 0 and the no-hits flag. Results are a 96 x 6-bit table
+(start and no-hits flag) read over AHB.
+
+====================================  ===  ====================
+Bins with hits                        W    Result
+====================================  ===  ====================
+5 hits at phase 5, 5 hits at 20       1    start 5 (tie, lowest)
+1 hit each at 30, 31, 0, 1            4    start 30 (wraps)
+1 hit each at 30, 31, 0, 1            2    start 0 (tie of 30, 31 and 0)
+none                                  4    start 0, no hits
+any                                   32   start 0 (every sum is equal)
+raw phases 10 to 13, offset 8         4    start 10
+====================================  ===  ====================
+
+Calibration starts only after every partition reports both engines idle,
+and it reads the bins over the partition buses in channel order.
+
+Level-1 ring and DAQ readout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame is written as one 128-bit word into slot *n* mod 512 for the
+frame of crossing *n*: the 96 frame bits, the 12-bit crossing number and four
+5-bit partition hit counts. The four single-port SRAMs share one address.
+Of the three cycles of a crossing, the first after the frame register loads
+is the write slot and the other two are read slots, so a read never meets a
+write.
+
+The latency L counts crossings from the frame's crossing number to the
+crossing of the ``l1a``. A strip's delay and carry are not compensated, so a
+trigger at crossing *c* returns the frame of crossing *c*-L whatever the
+strips' delays. This is what makes a frame with mixed delays readable.
+
+Example: strip 5 has D = 0 and a hit at crossing 200, strip 40 has D = 10 and
+a hit at crossing 190. Both hits are in the frame of crossing 200. An
+``l1a`` at crossing 300 with L = 100 returns that frame with bits 5 and 40
+set and crossing number 200 in word 1. A hit of strip 40 at crossing 200
+appears in the frame of crossing 210 and is not in this event.
+
+L runs from 4 to 500. The word of crossing *n* is written at E7 of its own
+crossing. An ``l1a`` is registered at E0 of crossing *n*\ +L and read in the
+next read slot, which comes after that write for every L of 2 or more, so
+the minimum of 4 leaves two crossings of margin. At L = 500 the slot is
+rewritten 12 crossings (36 cycles) after its trigger. An event takes at
+least 10 cycles on ``daq_data``, so if the ring were read only when an
+event's turn came, the sixth of eight back-to-back events would find its
+slot rewritten. The word is therefore copied into the FIFO in the first read
+slot after the trigger, and the FIFO holds data, never slot numbers.
+
+The FIFO holds 8 events. A trigger that finds 8 events in it is dropped,
+counted in ``DAQ_DROPPED``, and the next event that is queued carries the
+dropped flag. An event leaves the FIFO when its last word is transferred.
+The fill counter, cleared by reset and saturating at 512, tells which slots
+have been written since reset. A trigger whose frame was not written since
+reset is queued with the not-written flag.
+
+Example: at L = 4 the triggers at crossings 0 to 3 after reset are queued
+with the not-written flag and carry crossing numbers 4092 to 4095. The
+trigger at crossing 4 returns the frame of crossing 0. With ``daq_ready``
+held low, nine triggers give eight queued events and one drop. The first
+event queued after the FIFO drains has event number 8 and the dropped flag.
+
+Events go out as 2 header words (word 0 with the marker 4'hA) and 8 payload
+words, with ``daq_last`` on the last. A main reset in the middle of an event
+cuts it short without ``daq_last``, and the marker in word 0 of the next
+event tells the receiver where that event starts.
+
+AHB slave, bridge and register bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge is the only crossing between ``hclk`` and ``clk``. The ``hclk``
+side raises ``req`` with the address, write flag and write data in hold
+registers. The ``clk`` side captures those fields in the cycle in which it
+sees ``req`` rise, having seen it low since its own reset. It performs the
+access once, loads the read data and error flag into hold registers and
+raises ``ack``. The ``hclk`` side drops ``req`` on ``ack``, and the ``clk``
+side drops ``ack`` when it sees ``req`` low. Every ``clk``-side access ends
+within 12 ``clk`` cycles.
+
+Only ``req``, ``ack`` and the two state machines are reset. The hold
+registers and the synchronizer stages have no reset, so a reset of one side
+never changes a field while the other side samples it. The ``hclk`` side also
+sees a synchronized copy of the main reset, and ends every transfer with
+ERROR while the main domain is in reset. After its own reset the ``hclk``
+side starts no request until it has seen its synchronized ``ack`` low.
+
+The AHB address phase is taken in registers reset directly by ``hresetn``,
+not by the synchronized reset. A transfer whose address phase comes in the
+first ``hclk`` cycle after ``hresetn`` rises is then held with ``hreadyout``
+low until the internal reset ends, and performed. The slave takes an address
+phase only when ``hready`` is high, and never assumes that ``hready``
+follows its own ``hreadyout``.
+
+The register bus keeps the histogram SRAM ports apart. It refuses with
+ERROR a bin read or a calibration start while a histogram runs or clears,
+and a write that sets run or clear while calibration is busy. It applies
+these rules to writes of a partition's ``HIST_CTRL`` through the partition
+and broadcast ranges as well as to the top ``HIST_CTRL``, because each of
+them reaches the same SRAM ports.
+
+Memories
+--------
+
+=====================  =====================================  =====  =========================================
+Wrapper                Macro                                  Count  Use
+=====================  =====================================  =====  =========================================
+``sram_2p_512x32``     ``RM_IHPSG13_2P_512x32_c2_bm_bist``    8      One per histogram half
+``sram_1p_512x32``     ``RM_IHPSG13_1P_512x32_c2_bm_bist``    4      Level-1 ring, one 32-bit slice each
+=====================  =====================================  =====  =========================================
+
+The wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and hold the BIST inputs off.
+The two-port wrapper asserts that the two ports never address one word on
+one edge, because the macro has no conflict handling and the behavioural
+model does not show a conflict.
+
+Every port of a histogram SRAM has one owner at a time:
+
+===============================  =====================  =================
+Requester                        Port A (read)          Port B (write)
+===============================  =====================  =================
+Engine update, RUN = 1           Read at edge *k*       Write at *k*\ +1
+Engine bypass cycle              No read                Write R+2
+Clear                            Idle                   384 writes of 0
+Bin read over AHB                While the half idles   --
+Calibration read                 While the half idles   --
+===============================  =====================  =================
+
+A bin read and a calibration read can both be pending while the half is
+idle. The register bus serves the AHB read between two calibration reads,
+and their order is free. The level-1 ring SRAMs are used only by the ring,
+in the write and read slots given above.
+
+Clock gates are behind ``clock_gate`` (``sg13g2_slgcp_1``, with its test
+enable from ``scan_en``), and synchronizers behind ``sync_2ff``.
+
+Resets
+------
+
+A main reset clears every partition, the top registers, the crossing number,
+the ring fill counter and pointers, the event FIFO, the DAQ output and the
+calibration state and results. SRAM contents are kept. An AHB reset clears
+only the AHB slave and the ``hclk`` side of the bridge, and the main domain
+runs on. Partitions get the synchronized main reset from a top register and
+time it as a synchronous input. In ``test_mode`` the synchronizer outputs are
+bypassed so that the tester drives the resets.
+
+The minimum lengths are set by what each reset must clear:
+
+* ``rst_n``: 32 ``clk`` cycles. The ``hclk`` side must see the main reset
+  through its synchronizer (3 ``hclk`` cycles, 7.2 ``clk`` cycles) after the
+  ``clk`` synchronizer and the partition reset register (3 cycles). A
+  request that the ``clk`` side has taken may need 12 more cycles to end.
+  That is 22.2 cycles, and 32 leaves about 10 cycles of margin.
+* ``hresetn``: 8 ``hclk`` cycles (160 ns). A ``clk``-side access already
+  taken runs to the end (12 x 8.316 = 99.8 ns) and its ``ack`` must pass the
+  2-stage synchronizer (40 ns) before the ``hclk`` side may start again.
+  That is 139.8 ns.
+
+The outcome of a transfer that meets a reset is given in the Knifefish-LBS
+interface, Resets.
+
+Clocking
+--------
+
+A scripted H-tree carries ``clk`` from the west port at (0, 1675), in the
+upper spine channel, along Metal5 to (1540, 1675) and down TopMetal1 to the
+centre at (1540, 1400). From the centre a Metal5 bar runs to x = 985 and
+x = 2095, and TopMetal1 arms run up and down to the four partition clock
+pins at (985, 1720), (2095, 1720), (985, 1080) and (2095, 1080). Every branch
+from the centre is 555 + 320 = 875 um with the same buffers, so the taps
+arrive within 100 ps. The west arms pass 100 um clear of the keep-out. The
+top's own registers and SRAMs get a tree from the centre buffer, balanced to
+the mean arrival of the partition registers.
+
+==========================================  ============  ========================================
+Budget                                      Target        First estimate, slow corner
+==========================================  ============  ========================================
+Insertion to any flip-flop or SRAM          5.1 ns        Feed 0.8, H 0.4, partition tree 1.8 ns,
+                                                          3.0 ns mean
+Tap spread                                  100 ps        Matched branches of 875 um
+Trigger output registers (early branch)     by 2.9 ns     Branch taken before the top tree
+Latest sink after the early branch          0.8 ns        3.7 ns at most
+Skew over all sinks                         0.8 ns
+SRAM read clocks                            0.4 ns ahead  About 2.6 ns
+==========================================  ============  ========================================
+
+The trigger output registers are clocked from an early branch of the top
+tree. The 4.2 ns output budget leaves 8.316 - 0.25 - 4.2 = 3.87 ns from the
+edge at the ``clk`` port to the data at the output port. Clock-to-output
+through the register, the port buffer and 20 fF takes about 0.8 ns, and 5%
+OCV on a path of about 3.8 ns takes about 0.2 ns more. A register clocked at
+the mean arrival of 3.0 ns therefore misses, and the branch must arrive by
+about 2.9 ns. The latest sink of the whole tree arrives at most 0.8 ns after
+the early branch. Because the SRAM read clocks, at about 2.6 ns, are the
+earliest sinks, the skew target over all sinks holds the latest logic sink
+to about 3.4 ns in practice. The DAQ outputs have 8.316 - 0.25 - 3.3 =
+4.77 ns and are clocked at the mean arrival.
+
+Every SRAM read clock is clocked about 0.4 ns ahead of its own logic, and
+the histogram write clock ``B_CLK`` with the logic. This gives the read
+paths and the histogram loop that margin, and it pays most of the SRAM input
+hold on the read ports, which is 0.85 to 1.03 ns at the slow corner and 0.34
+to 0.40 ns at the fast corner. The write port's address and control pay
+their hold with buffers.
+
+``hclk`` has its own tree from the west port to the AHB slave and the
+``hclk`` side of the bridge, in the spine west of the keep-out.
+
+Timing budgets
+--------------
+
+Uncertainty is 250 ps for setup and 50 ps for hold, with 5% OCV, in both
+modes. Crossings between ``clk`` and ``hclk`` are bounded by
+``set_max_delay -ignore_clock_latency`` of 8 ns with ``set_false_path
+-hold``, because every crossing goes through the bridge's hold registers
+and synchronizers.
+
+Chip ports
+~~~~~~~~~~
+
+===================================  =========  =====  ==================  ===================
+Ports                                Direction  Side   Budget (max)        Clock
+===================================  =========  =====  ==================  ===================
+``strip_hit``, ``strip_phase``       in         N, S   3.7 ns              ``clk``
+``bx_strobe``, ``l1a``, ``rst_n``    in         W      4.5 ns              ``clk``
+``daq_ready``                        in         E      4.5 ns              ``clk``
+``trig_data``, ``trig_valid``,       out        E      4.2 ns              ``clk``
+``trig_first``
+``daq_data``, ``daq_valid``,         out        E      3.3 ns              ``clk``
+``daq_last``
+AHB inputs and ``hresetn``           in         W      8 ns of 20          ``hclk``
+AHB outputs                          out        W      9 ns of 20          ``hclk``
+``scan_en``, ``test_mode``,          in         W      10 ns in shift,     both
+``scan_in``                                            2 ns in ``func``
+``scan_out``                         out        E      10 ns in shift,     both
+                                                       2 ns in ``func``
+===================================  =========  =====  ==================  ===================
+
+Strips 0 to 47 enter the north edge and 48 to 95 the south edge. ``daq_ready``
+has no budget of its own in the specification's targets and gets the 4.5 ns
+of the other control inputs. Minimum input and output delays are 0 ns.
+Every port is driven by ``sg13g2_buf_2`` and loaded with 20 fF.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition input is captured in a register at the pin, and every output
+is driven from a register. One constraint set serves all four placements,
+because the taps arrive within 100 ps and the south pair is only mirrored.
+Partition delays are given against the partition's own clock pin.
+
+=====================================  =====================  =====================
+Ports                                  Maximum                Minimum
+=====================================  =====================  =====================
+``strip_hit``, ``strip_phase``         3.9 ns less the tap    0 ns less the tap
+                                       arrival (2.7 ns slow)  arrival (-1.2 ns slow)
+``bx_crossing``, ``rst_n``,            4.5 ns input           first estimate 1.6 ns
+``bus_*`` in, ``edge_lo_in``,
+``edge_hi_in``
+``hit_out``, ``edge_lo_out``,          4.5 ns output          0 ns
+``edge_hi_out``, ``bus_rdata``,
+``bus_rvalid``
+=====================================  =====================  =====================
+
+The strip inputs are timed from the chip's ``clk`` port, because the sampler
+launches them there. Strip data may change from 0 ns after the edge at the
+``clk`` port and is valid 3.7 ns after it, plus about 0.2 ns of top routing
+to the partition pin. The partition's clock pin sees that edge one
+tap arrival later, about 1.2 ns at the slow corner. The partition therefore
+refers its strip input delays to the chip's clock port by subtracting the
+tap arrival at each corner, which gives a minimum input delay of about
+-1.2 ns and a maximum of about 2.7 ns at the slow corner. The values at the
+fast corner come from the fast-corner tap arrival in the H-tree timing.
+Flat timing checks both against the real tree.
+
+Hold on the strip inputs then needs about 3.0 ns of delay between each pin
+and its input register at the slow corner (1.2 ns tap, 1.8 ns partition tree,
+0.05 ns hold uncertainty and about 0.15 ns OCV, less about 0.2 ns of pin
+wiring). At about 0.7 ns per ``sg13g2_dlygate4sd3_1`` (16.3 um2) that is 4 to
+5 cells on each of the 144 strip inputs, about 700 cells and 11,500 um2, or
+3.5% of the partition's synthesized area. The top has only 10 um between a
+partition edge and the die edge, so this repair cannot be made at the top,
+and the area is reserved inside the partition next to the outer edge.
+
+Edge-strip and partition-to-top paths have most of about 4 ns of clock path
+unshared, so OCV adds about 0.4 ns of hold, which the receiving side pays.
+The first estimate of 1.6 ns for the minimum input delay of the inner-edge
+inputs is the launch clock (about 1.8 ns after the receiving clock pin) plus
+0.25 ns clock-to-output, less that 0.4 ns. The partition-1-to-partition-2
+edge path runs diagonally through the spine, about 1.7 mm, register to
+register. All partition budgets are checked, and rewritten from the
+measured tap arrivals, by flat timing with extracted parasitics at both
+corners.
+
+Histogram loop
+~~~~~~~~~~~~~~
+
+At the slow corner with real slews the read data arrives 6.63 ns after
+``A_CLK``, 6.97 ns with the 5% derate, and ``B_DIN`` setup is -0.74 to
+-0.83 ns. With both clocks at one arrival the loop has 8.316 - 0.25 - 6.97 +
+0.74 = 1.84 ns for the increment and the bypass mux. A saturating increment,
+whose all-ones term gathers across the pin row and fans back out, needs about
+1.84 ns and does not fit. These measures close the loop:
+
+* The data path is a plain 32-bit prefix incrementer and one final 2:1
+  bypass mux in front of ``B_DIN``, and nothing else is on it.
+* ``A_DOUT`` bit *i* and ``B_DIN`` bit *i* sit side by side, but the row spans
+  657 um (bit 0 at x = 19, bit 31 at x = 666), so the carry tree crosses it.
+  The tree's root sits at the middle of the row next to the clock and address
+  pins.
+* ``A_CLK`` is clocked about 0.4 ns ahead of ``B_CLK``, which raises the
+  budget to about 2.24 ns.
+
+A placed trial of the engine against the real pin positions is timed at the
+slow corner in the first trial netlist.
+
+Level-1 ring read
+~~~~~~~~~~~~~~~~~
+
+The ring's read data arrives 6.38 ns after its clock and is captured in
+registers next to the SRAM pins, with the read clock 0.4 ns ahead.
+
+Floorplan
+---------
+
+The floorplan below is derived from the first area estimate. Every figure
+is recomputed from the first synthesis with the same rules.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition outline is sized from area, not from cell count.
+Utilization is the standard-cell area (clock tree and repair buffers
+included, filler excluded) over the core area less the SRAM footprints. The
+synthesized area times 1.2, for clock tree and repair, must be at most 52%
+of that free core.
+
+=============================================  ==============================
+Quantity                                       Value
+=============================================  ==============================
+Synthesized area (16,000 cells, 3,100 scan     about 330,000 um2
+flip-flops)
+After clock tree and repair (x 1.2)            396,000 um2
+Two SRAM footprints (685.49 x 219.77 um)       301,300 um2
+Free core needed (396,000 / 0.52)              761,538 um2
+Core needed                                    1,062,839 um2, 1,031 um square
+Outline with a 10 um core margin               1,051 um, chosen 1,070 um
+Free core at 1,070 um (1,050 um core)          801,200 um2
+Utilization at 1,070 um                        49.4%
+=============================================  ==============================
+
+The outline is rounded up to 1,070 um so that it also holds the upper
+estimate of 407,000 um2 after tree and repair, which needs 1,061 um and runs
+at 50.8% in the 1,070 um outline. A 1,020 um outline would run at 56.7%.
+
+Inside a partition, in its own frame with the inner edge at y = 0, the two
+SRAMs sit in the inner west corner. The lower one is flipped (MX) so that
+both pin rows face a 90 um channel between them, which holds the two
+histogram engines. The SRAM backs face the inner edge. Aligners and rate
+counters sit along the outer edge with the strip-input hold buffers, the
+delay lines fill the middle, and the cluster cut and output registers sit
+next to the pin zone.
+
+Die
+~~~
+
+============================================  =====================================================
+Item                                          Size and place (um)
+============================================  =====================================================
+Die                                           2,200 x 2,800 (6.16 mm2)
+Width                                         10 + 1,070 + 40 + 1,070 + 10 = 2,200
+Height                                        10 + 1,070 + 640 + 1,070 + 10 = 2,800
+``u_partition0``                              (10, 1720), R0
+``u_partition1``                              (1120, 1720), R0
+``u_partition2``                              (10, 10), MX
+``u_partition3``                              (1120, 10), MX
+Channel between west and east partitions      40
+Spine                                         y 1,080 to 1,720, 640 high
+Keep-out                                      670 x 460, x 215 to 885, y 1,170 to 1,630
+Spine channels                                90 above and 90 below the keep-out
+Top SRAMs                                     2 x 2 block, 853 x 503 at x 1,140 to 1,993,
+                                              y 1,149 to 1,651
+East strip                                    x 1,993 to 2,200
+============================================  =====================================================
+
+The keep-out holds the dose and process monitor. It is 670 x 460 =
+308,200 um2, which is 5.0% of the die, centred at (550, 1400): on the
+midline and a quarter of the die width in from the west edge. It takes no
+cells and no signal wires. The spine height is the keep-out height plus two
+90 um channels. The 2 x 2 block of single-port SRAMs (416.64 x 191.34 um
+each) is 2 x 416.64 + 20 = 853 um wide and 2 x 191.34 + 120 = 503 um high,
+with the pins of all four facing the 120 um middle channel.
+
+The AHB slave and the ``hclk`` domain sit in the spine west of the keep-out.
+The register bus and the calibration engine sit between the keep-out and the
+SRAM block, under the west pin zones. The level-1 ring logic sits in the
+SRAM block's middle channel, and the trigger and DAQ output registers sit in
+the east strip next to their ports.
+
+Pin zones
+~~~~~~~~~
+
+=====================  =====================================  ===============================
+Interface              Partition pins                         Place
+=====================  =====================================  ===============================
+Strips                 ``strip_hit[23:0]``,                   Outer edge, strip order west
+                       ``strip_phase[119:0]``                 to east, 144 pins at 7.3 um
+Trigger                ``hit_out[23:0]``                      Inner-edge pin zone
+Edge strips            ``edge_lo_out``, ``edge_hi_out``,      Inner-edge pin zone
+                       ``edge_lo_in``, ``edge_hi_in``
+Bus                    ``bus_*`` (77 pins)                    Inner-edge pin zone
+Control                ``clk``, ``rst_n``, ``bx_crossing``,   Inner-edge pin zone, ``clk``
+                       scan (13 pins)                         at x = 975
+=====================  =====================================  ===============================
+
+The inner-edge pin zone runs from x = 890 to 1,060 in the partition frame
+and holds 24 + 8 + 77 + 13 = 122 pins, an average pitch of 1.4 um on Metal2
+and Metal4. In the west placements the zone lies at die x 900 to 1,070, clear
+of the keep-out's east edge at 885 in both, so no net turns inside the
+channel that carries the clock feed.
+
+At the die, strips enter the north and south edges above their partitions.
+AHB, clocks, ``bx_strobe``, ``l1a``, ``rst_n`` and the scan inputs enter the
+west edge of the spine. Trigger, DAQ and the scan outputs leave the east
+edge of the spine, next to the east strip. Edge strips go from partition 0
+to 1 and 2 to 3 along the spine channels, and from partition 1 to 2
+diagonally through the spine.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route Metal1 to Metal5, with their power grid on Metal5 and
+TopMetal1. The top routes to TopMetal1 and carries power on TopMetal2.
+
+Power
+-----
+
+The top's TopMetal2 straps are fed at their ends on the west and east die
+edges and connect to each partition's TopMetal1 grid. TopMetal2 lines wider
+than 5 um keep 5 um of space where they run side by side for more than
+50 um (the kit's TM2.bR), in straps and rings alike.
+
+Static IR drop adds across the levels, so the specification's 3% per rail is
+shared out as 1.5% inside the partition and 1.5% at the top. Each level is
+checked against its own share.
+
+Scan
+----
+
+Full scan uses muxed scan flip-flops.
+
+=========================  ======  ========================================
+Chains                     Count   Length
+=========================  ======  ========================================
+Per partition              4       about 780 (3,100 scan flip-flops / 4)
+Top, ``clk``               2       top ``clk`` flip-flops split in two
+Top, ``hclk``              1       every ``hclk`` flip-flop
+Total                      19
+=========================  ======  ========================================
+
+The partition chains pass to top ports directly, on ``scan_in`` and
+``scan_out`` bits 4\ *p* to 4\ *p*\ +3 for partition *p*, with 16 and 17 the
+top ``clk`` chains and 18 the ``hclk`` chain. No chain mixes clocks, and no
+chain ends on a synchronizer's first stage. Shift runs at 25 MHz.
+
+Verification
+------------
+
+The reference model (``model/knifefish_model.py``) implements this
+specification at the level of crossings and events. You give it the strips'
+hits and phases for each strobe cycle, the strip configuration, the cuts, L
+and the triggers, and it returns the trigger frames with their beat cycles,
+the histogram bins with round-robin service and drop counts, the rate
+counts, the 10 words of every DAQ event and the calibration results. Its
+directed checks (``tests/test_model.py``) run the examples of this
+specification. You run them with ``python3 tests/test_model.py``, and
+``--self-test`` shows that a wrong expected value is reported as a failure.
+
+The model has no cycles inside a crossing, so it settles the points that
+depend on them as follows:
+
+* A register write between two strobes lands on the crossing boundary, and
+  a clear or a calibration completes at once.
+* The FIFO drains at once unless you pass, with each strobe, the number of
+  events whose word 9 has been transferred up to that edge.
+* After an overflow it writes only the update that saw bit 31. The RTL may
+  write up to two more, so compare an overflowed half with that allowance.
+
+The self-checking top-level testbench is written from this specification
+and the interface document by someone other than the RTL's author, and it
+serves both levels. Its sustained workload drives a hit on every strip in
+every crossing and prints ``FIGURE trigger_strips_per_crossing`` (correct
+trigger bits delivered per crossing, target 96) and ``FIGURE
+histogram_updates_per_crossing`` (the lowest partition's histogram count,
+read back over AHB, per crossing, target 6).
+
+===========================  =================================================================
+Run                          Covers
+===========================  =================================================================
+1 ``workload``               Hits on every strip in every crossing with the cut off: 96 trigger
+                             bits and 6 histogram updates per crossing, activity for power
+2 ``histogram_same_bin``     Same strip and phase in the last slot of one crossing and the
+                             first of the next (R1)
+3 ``access_rules``           Bin read and calibration start while running or clearing, run or
+                             clear while calibrating, through the top, partition and broadcast
+                             ranges, each refused with nothing changed (R4)
+4 ``latency_carry``          Carried hit at D = 0 and D = ``DELAY_DEPTH``-1, at most 12 + 3D
+                             cycles (R5)
+5 ``bridge_resets``          Each reset asserted in each ``hclk`` and ``clk`` cycle of a
+                             transfer, response and register contents checked (R6)
+6 ``l1_latency``             Triggers at L = 4 and L = 500, right after reset, with mixed
+                             delays (R7, R8)
+7 ``fifo_backpressure``      Eight triggers at L = 500 with ``daq_ready`` low for 1,000 cycles,
+                             then a ninth: drop, count and flag (R9)
+8 ``reset_mid_event``        Main reset after five words of an event (R11)
+9 ``resets``                 Each reset alone and both together, in mid-traffic, at the minimum
+                             length, from a random start state, with an access in the first
+                             cycle after release
+10 ``first_access``          AHB transfer in the first ``hclk`` cycle after ``hresetn``, with
+                             ``hready`` driven apart from ``hreadyout``
+11 ``calibration``           Ties, wrap-around, no hits, and a calibrated narrow window with a
+                             nonzero offset
+12 ``cluster_edges``         Cuts across partition edges and at strips 0 and 95, strobe errors,
+                             missing strobes, rate counters
+``histogram_engine``         Unit bench: counts near 2\ :sup:`31`, same-bin chains, same-bin
+                             right after a clear (R2)
+``sram_2p_512x32``           Assertion that the ports never meet on one word, in every run (R1)
+===========================  =================================================================
+
+Besides the testbench, the flow checks the items that it alone can show:
+the placed trial of the histogram loop (R3), the top's output-path timing
+and flat timing across both levels, the partition constraints against the
+measured tap arrivals, a scan shift simulation through every chain, a short
+four-state simulation in which no control output is unknown after reset, and
+the floorplan check of utilization, keep-out, pin sides, macro orientation,
+chains and routing layers (R12, R13).
