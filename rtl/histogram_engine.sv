@@ -1,0 +1,229 @@
+// Histogram engine
+
+module histogram_engine (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        crossing,
+    input  logic [11:0] hit,
+    input  logic [59:0] phase,
+    input  logic        run,
+    input  logic        clear,
+    input  logic        bin_read,
+    input  logic [8:0]  bin_addr,
+    output logic [31:0] bin_data,
+    output logic        clearing,
+    output logic        overflow,
+    output logic [31:0] dropped
+);
+
+    localparam int STRIPS = 12;
+    localparam logic [8:0] LAST_WORD = 9'(knifefish_pkg::HIST_CLEAR_CYCLES - 1);
+
+    logic        phase_clk;
+    logic [59:0] pending_phase;
+    logic [11:0] pending;
+    logic [3:0]  last_served;
+    logic        active;
+    logic        issue;
+    logic [11:0] upper;
+    logic [3:0]  grant;
+    logic [3:0]  pending_count;
+    logic [3:0]  drop_count;
+    logic [32:0] dropped_sum;
+    logic [8:0]  serve_addr;
+    logic        same_word;
+    logic        bin_serve;
+    logic        read_enable;
+    logic [8:0]  read_addr;
+    logic [31:0] read_data;
+    logic        bin_captured;
+    logic        write_valid;
+    logic        write_bypass;
+    logic [8:0]  write_addr;
+    logic [31:0] write_data;
+    logic [31:0] old_count;
+    logic [31:0] old_count_next;
+    logic [31:0] bypass_count;
+    (* keep *)
+    logic [5:0][31:0] low_ones;
+    logic [31:0] incremented;
+    logic        overflow_set;
+
+    assign active = run && !overflow && !clearing;
+
+    // Hold phases for the crossing. The gate also opens during reset, so that a simulation
+    // whose reset never falls still clears the gated flops.
+    clock_gate u_phase_gate (
+        .clk         (clk),
+        .enable      (crossing || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_phase <= '0;
+        end else begin
+            pending_phase <= phase;
+        end
+    end
+
+    // Pick next pending strip after the last served
+    always_comb begin
+        for (int s = 0; s < STRIPS; s++) begin
+            upper[s] = pending[s] && (4'(s) > last_served);
+        end
+    end
+
+    always_comb begin
+        grant = 4'd0;
+        for (int s = STRIPS - 1; s >= 0; s--) begin
+            if (pending[s]) begin
+                grant = 4'(s);
+            end
+        end
+        for (int s = STRIPS - 1; s >= 0; s--) begin
+            if (upper[s]) begin
+                grant = 4'(s);
+            end
+        end
+    end
+
+    assign issue = active && (pending != 12'd0);
+    assign serve_addr = {grant, pending_phase[5*grant +: 5]};
+
+    // Count hits left over at the crossing, one being served in that cycle
+    always_comb begin
+        pending_count = 4'd0;
+        for (int s = 0; s < STRIPS; s++) begin
+            pending_count = pending_count + 4'(pending[s]);
+        end
+    end
+
+    assign dropped_sum = {1'b0, dropped} + 33'(drop_count);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= '0;
+            last_served <= 4'(STRIPS - 1);
+            drop_count <= '0;
+            dropped <= '0;
+        end else begin
+            if (!active) begin
+                pending <= '0;
+            end else if (crossing) begin
+                pending <= hit;
+            end else if (issue) begin
+                pending[grant] <= 1'b0;
+            end
+
+            if (issue) begin
+                last_served <= grant;
+            end
+
+            // Add the drops one cycle later, so that the count and the 32-bit sum take a cycle each
+            drop_count <= crossing && issue ? pending_count - 4'd1 : 4'd0;
+            dropped <= dropped_sum[32] ? '1 : dropped_sum[31:0];
+        end
+    end
+
+    // Share port A between updates and bin reads. A same-word update skips its read, because
+    // the macro has no conflict handling for a read and a write of one word on one edge.
+    assign same_word = write_valid && (write_addr == serve_addr);
+    assign bin_serve = bin_read && !run && !write_valid;
+    assign read_enable = (issue && !same_word) || bin_serve;
+    assign read_addr = run ? serve_addr : bin_addr;
+
+    // Track the write stage and the clear sweep. A clear takes port B at once and drops an
+    // update still in flight, whose word the sweep zeroes anyway.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clearing <= 1'b0;
+            write_valid <= 1'b0;
+            write_bypass <= 1'b0;
+            write_addr <= '0;
+        end else if (clear && !clearing) begin
+            clearing <= 1'b1;
+            write_valid <= 1'b1;
+            write_bypass <= 1'b1;
+            write_addr <= '0;
+        end else if (clearing) begin
+            clearing <= write_addr != LAST_WORD;
+            write_valid <= write_addr != LAST_WORD;
+            write_bypass <= 1'b1;
+            write_addr <= write_addr + 9'd1;
+        end else begin
+            write_valid <= issue;
+            write_bypass <= same_word;
+            write_addr <= serve_addr;
+        end
+    end
+
+    // Keep the old count for a same-word update in the next cycle
+    assign old_count_next = old_count + 32'd1;
+    assign bypass_count = (old_count + 32'd2) & {32{!clearing}};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            old_count <= '0;
+        end else begin
+            old_count <= write_bypass ? old_count_next : read_data;
+        end
+    end
+
+    // Increment the read count through a Sklansky prefix AND, with the bypass mux last in front
+    // of the write port. Nothing else may sit on this path, because it has one cycle from A_CLK
+    // to B_DIN setup. The levels are kept, because synthesis sees no arrival time on the macro
+    // output and would otherwise fold the tree into a ripple chain.
+    assign low_ones[0] = read_data;
+
+    for (genvar level = 0; level < 5; level++) begin : g_level
+        for (genvar i = 0; i < 32; i++) begin : g_bit
+            if (((i >> level) & 1) == 1) begin : g_join
+                assign low_ones[level+1][i] = low_ones[level][i] & low_ones[level][((i >> level) << level) - 1];
+            end else begin : g_pass
+                assign low_ones[level+1][i] = low_ones[level][i];
+            end
+        end
+    end
+
+    assign incremented = read_data ^ {low_ones[5][30:0], 1'b1};
+    assign write_data = write_bypass ? bypass_count : incremented;
+
+    // Stop the half on a count with bit 31 set
+    assign overflow_set = write_valid && !clearing && (write_bypass ? old_count_next[31] : read_data[31]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overflow <= 1'b0;
+        end else if (clear && !clearing) begin
+            overflow <= 1'b0;
+        end else if (overflow_set) begin
+            overflow <= 1'b1;
+        end
+    end
+
+    // Capture bin read data next to the SRAM
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_captured <= 1'b0;
+            bin_data <= '0;
+        end else begin
+            bin_captured <= bin_serve;
+            bin_data <= bin_captured ? read_data : '0;
+        end
+    end
+
+    sram_2p_512x32 u_sram (
+        .read_clk     (clk),
+        .read_enable  (read_enable),
+        .read_addr    (read_addr),
+        .read_data    (read_data),
+        .write_clk    (clk),
+        .write_enable (write_valid),
+        .write_addr   (write_addr),
+        .write_data   (write_data)
+    );
+
+endmodule
