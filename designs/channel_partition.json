@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/channel_aligner.sv",
     "rtl/cluster_cut.sv",
+    "rtl/prefix_and_level.sv",
     "rtl/histogram_engine.sv",
     "rtl/rate_counters.sv",
     "rtl/partition_registers.sv",
@@ -13,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.316, "target_ns": 8.316}
+    {
+      "port": "clk",
+      "period_ns": 8.316,
+      "target_ns": 8.316
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "knifefish_tb",
     "files": [
@@ -36,13 +45,40 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=histogram_same_bin",
+      "+test=access_rules",
+      "+test=latency_carry",
+      "+test=bridge_resets",
+      "+test=l1_latency",
+      "+test=fifo_backpressure",
+      "+test=reset_mid_event",
+      "+test=resets",
+      "+test=first_access",
+      "+test=calibration",
+      "+test=cluster_edges"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/knifefish_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/channel_partition/config.mk", "sdc": ["constraints/channel_partition.sdc"]},
-  "goal": {"figure": "bench_histogram_updates_per_crossing", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/channel_partition/config.mk",
+    "sdc": [
+      "constraints/channel_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_histogram_updates_per_crossing",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

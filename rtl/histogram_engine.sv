@@ -45,7 +45,6 @@ module histogram_engine (
     logic [31:0] old_count;
     logic [31:0] old_count_next;
     logic [31:0] bypass_count;
-    (* keep *)
     logic [5:0][31:0] low_ones;
     logic [31:0] incremented;
     logic        overflow_set;
@@ -172,20 +171,19 @@ module histogram_engine (
         end
     end
 
-    // Increment the read count through a Sklansky prefix AND, with the bypass mux last in front
+    // Increment the read count through a Kogge-Stone prefix AND, with the bypass mux last in front
     // of the write port. Nothing else may sit on this path, because it has one cycle from A_CLK
-    // to B_DIN setup. The levels are kept, because synthesis sees no arrival time on the macro
-    // output and would otherwise fold the tree into a ripple chain.
+    // to B_DIN setup. Each level is a kept module, because synthesis sees no arrival time on the
+    // macro output and would otherwise fold the tree into a ripple chain.
     assign low_ones[0] = read_data;
 
     for (genvar level = 0; level < 5; level++) begin : g_level
-        for (genvar i = 0; i < 32; i++) begin : g_bit
-            if (((i >> level) & 1) == 1) begin : g_join
-                assign low_ones[level+1][i] = low_ones[level][i] & low_ones[level][((i >> level) << level) - 1];
-            end else begin : g_pass
-                assign low_ones[level+1][i] = low_ones[level][i];
-            end
-        end
+        prefix_and_level #(
+            .SPAN (1 << level)
+        ) u_level (
+            .ones_in  (low_ones[level]),
+            .ones_out (low_ones[level+1])
+        );
     end
 
     assign incremented = read_data ^ {low_ones[5][30:0], 1'b1};

@@ -2,9 +2,61 @@ include = "signoff/channel_partition.limits.toml"
 design = "designs/channel_partition.json"
 
 [files]
-synth = "build/channel_partition/synth/1_synth.v"
-odb = "build/channel_partition/final/6_final.odb"
-gds = "build/channel_partition/final/6_final.gds"
+synth = "build/channel_partition/results/ihp-sg13g2/channel_partition/base/1_2_yosys.v"
+odb = "build/channel_partition/results/ihp-sg13g2/channel_partition/base/6_final.odb"
+gds = "build/channel_partition/results/ihp-sg13g2/channel_partition/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Modes
+# The flow times the functional SDC with scan_en and test_mode free; sign-off holds them low here.
+[[mode]]
+name = "func"
+sdc = ["constraints/channel_partition_func.sdc"]
+vars = { TEST_CONTROLS = "held" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/channel_partition_shift.sdc"]
+
+# Port budgets
+# A first split gives the top 4.5 ns of every registered partition port and the strips 3.9 ns at the pins.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Strip data may change right after the edge at the chip clock port, one tap arrival before the partition's clock
+# pin sees it: 1.25 ns at the slow corner and 0.65 ns at the fast one. The bound is the fast figure, which every
+# corner's SDC meets.
+[[timing.port]]
+name = ["strip_hit*", "strip_phase*"]
+input_ns = [-0.65, 3.9]
+
+# Paths from the top and the neighbours have about 4 ns of unshared clock path, and the receiver pays its 0.4 ns
+# of OCV hold.
+[[timing.port]]
+name = ["rst_n", "bx_crossing", "bus_valid", "bus_write", "bus_addr*", "bus_wdata*", "edge_lo_in*", "edge_hi_in*",
+        "scan_in*"]
+input_ns = [-0.4, 4.5]
+
+# The chains go straight to the top's test ports, which have 10 ns of the 40 ns shift period at the chip pins.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.4, 20.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-scan flops replace the plain ones at the floorplan, and the chains are stitched after global placement"

@@ -1,0 +1,70 @@
+# Channel partition flow settings
+
+export DESIGN_NAME = channel_partition
+export DESIGN_NICKNAME = channel_partition
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PARTITION_FLOW := $(PROJECT_ROOT)/flow/channel_partition
+export FLOW_LIBRARY = $(PROJECT_ROOT)/flow/lib
+
+# Sources
+# Take the source list from the design description, so that the flow and sign-off read the same files
+PARTITION_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/channel_partition.json'))['files']))")
+export VERILOG_FILES ?= $(foreach name,$(PARTITION_RTL),$(PROJECT_ROOT)/$(name))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/channel_partition_func.sdc
+
+# SRAM views
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Corners
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8316
+export REMOVE_ABC_BUFFERS = 1
+ifdef DELAY_DEPTH
+export VERILOG_TOP_PARAMS = DELAY_DEPTH $(DELAY_DEPTH)
+endif
+
+# Floorplan
+export PARTITION_SIZE ?= 1070
+# Start the core on the site grid, 16 sites in and 2 rows up, and end it on a whole number of sites and rows
+CORE_X0 = 7.68
+CORE_Y0 = 7.56
+CORE_X1 = $(shell echo "$(CORE_X0) + 0.48 * (($(PARTITION_SIZE) - 2 * $(CORE_X0)) / 0.48)" | bc)
+CORE_Y1 = $(shell echo "$(CORE_Y0) + 3.78 * (($(PARTITION_SIZE) - 2 * $(CORE_Y0)) / 3.78)" | bc)
+export DIE_AREA = 0 0 $(PARTITION_SIZE) $(PARTITION_SIZE)
+export CORE_AREA = $(CORE_X0) $(CORE_Y0) $(CORE_X1) $(CORE_Y1)
+export MAX_UTILIZATION_PCT = 52
+export AREA_GROWTH = 1.2
+export SRAM_CHANNEL_UM = 90
+export PIN_ZONE_X = 890 1060
+export CLOCK_PIN_X = 975
+export MAKE_TRACKS = $(PARTITION_FLOW)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(PARTITION_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(PARTITION_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW)/macros.tcl
+export SRAM_HALO_UM = 10
+export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = 4
+export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/detail_place.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SUPPLY_TOP_LAYER = TopMetal1
