@@ -1,0 +1,66 @@
+# Knifefish-LBS top, scan shift mode
+
+# Shift clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test controls
+# Shift holds the scan enable and test mode high. Test mode bypasses both reset synchronizers, so the tester drives
+# the resets.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets count from the mean register arrival of each clock
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set hclk_outside [at_mean_arrival hclk]
+
+# hclk domain ports
+set hclk_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hwdata[*] hready hresetn
+  scan_in[18]}]
+set hclk_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[18]}]
+set_input_delay {*}$hclk_outside -max 10.0 $hclk_inputs
+set_input_delay {*}$hclk_outside -min 0.0 $hclk_inputs
+set_output_delay {*}$hclk_outside -max 10.0 $hclk_outputs
+set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
+
+# clk domain ports
+set clk_inputs {}
+foreach port [all_inputs] {
+  if { [lsearch -exact [concat [get_ports {clk hclk}] $hclk_inputs] $port] < 0 } {
+    lappend clk_inputs $port
+  }
+}
+set clk_outputs {}
+foreach port [all_outputs] {
+  if { [lsearch -exact $hclk_outputs $port] < 0 } {
+    lappend clk_outputs $port
+  }
+}
+set_input_delay {*}$clk_outside -max 10.0 $clk_inputs
+set_input_delay {*}$clk_outside -min 0.0 $clk_inputs
+set_output_delay {*}$clk_outside -max 10.0 $clk_outputs
+set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
+
+# Crossings between clk and hclk
+# Chains never mix clocks, and the bridge synchronizers hold every other field while req is up,
+# so each path between the clocks only needs a bound on its delay, not a relation between the edges.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+
+# The edges of the two clocks have no fixed phase, so a hold check between them is meaningless.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,81 @@
+# Knifefish top level
+
+export DESIGN_NAME = knifefish
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/knifefish
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/knifefish/abstract
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+# Read the top's files from its design description, less the partition's own, which its Liberty view replaces
+TOP_FILES := $(shell cd $(PROJECT_ROOT) && $(PYTHON_EXE) -c 'import json; \
+  top = json.load(open("designs/knifefish.json"))["files"]; \
+  partition = json.load(open("designs/channel_partition.json"))["files"]; \
+  common = ["rtl/knifefish_pkg.sv", "rtl/clock_gate.sv"]; \
+  print(" ".join(f for f in top if f not in partition or f in common))')
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(TOP_FILES))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/knifefish_func.sdc
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8316
+
+# Macro views
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(PARTITION_VIEWS)/channel_partition.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/channel_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/channel_partition_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/channel_partition_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# Floorplan
+# The die is derived from the partition outline: two partitions and the edge margins across, with the channel
+# between the west and east partitions, and two partitions and the margins up, with the spine between the rows.
+export EDGE_MARGIN_UM = 10
+export PARTITION_CHANNEL_UM = 40
+export SPINE_UM = 640
+PARTITION_OUTLINE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PARTITION_VIEWS)/channel_partition.lef 2>/dev/null)
+ifeq ($(PARTITION_OUTLINE),)
+  $(error No partition outline in $(PARTITION_VIEWS)/channel_partition.lef: run make partition-abstract)
+endif
+DIE_WIDTH = $(shell echo "2 * $(word 1,$(PARTITION_OUTLINE)) + 2 * $(EDGE_MARGIN_UM) + $(PARTITION_CHANNEL_UM)" | bc)
+DIE_HEIGHT = $(shell echo "2 * $(word 2,$(PARTITION_OUTLINE)) + 2 * $(EDGE_MARGIN_UM) + $(SPINE_UM)" | bc)
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 5 5 $(shell echo "$(DIE_WIDTH) - 5" | bc) $(shell echo "$(DIE_HEIGHT) - 5" | bc)
+
+# Monitor keep-out, centred on the midline a quarter of the way in from the west edge
+export KEEPOUT_UM = 670 460
+
+# Ring SRAM block: the gap between the two columns and the channel between the facing pin rows
+export SRAM_GAP_UM = 20
+export SRAM_CHANNEL_UM = 120
+
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export SUPPLY_TOP_LAYER = TopMetal2
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Macro and pin placement
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_placement.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pin_placement.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
+
+# Reports
+export SKIP_REPORT_METRICS = 1

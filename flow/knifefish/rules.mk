@@ -1,0 +1,102 @@
+# Top level flow targets
+
+# Leave the including Makefile's first target as the default goal
+top_saved_default_goal := $(.DEFAULT_GOAL)
+
+TOP_BUILD = $(abspath build/knifefish)
+TOP_CONFIG = $(abspath flow/knifefish/config.mk)
+TOP_THREADS ?= 4
+KIT_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+ABSTRACT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/%/RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Partition views: the partition's own hand-off once it has one, else temporary views built here
+PARTITION_HANDOFF = $(abspath build/channel_partition/views)
+PARTITION_ABSTRACT = $(TOP_BUILD)/abstract
+TOP_PARTITION_VIEWS = $(if $(wildcard $(PARTITION_HANDOFF)/channel_partition.lef),$(PARTITION_HANDOFF),$(PARTITION_ABSTRACT))
+ABSTRACT_STAGES = $(abspath build/channel_partition)/results/ihp-sg13g2/channel_partition/base
+ABSTRACT_SOURCE_DB ?= $(firstword $(wildcard $(addprefix $(ABSTRACT_STAGES)/,6_final.odb 5_route.odb 4_cts.odb \
+  3_place.odb 3_3_place_gp.odb 2_floorplan.odb)))
+ABSTRACT_TIMING_DB ?= $(firstword $(wildcard $(addprefix $(ABSTRACT_STAGES)/,6_final.odb 5_route.odb 4_cts.odb)))
+ABSTRACT_SDC ?= $(abspath constraints/channel_partition_func.sdc)
+ABSTRACT_NETLIST ?= $(TOP_BUILD)/stub/channel_partition.v
+ABSTRACT_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/channel_partition.json"))["files"]))')
+
+TOP_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_BUILD)/results LOG_DIR=$(TOP_BUILD)/logs \
+  REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects NUM_CORES=$(TOP_THREADS) \
+  PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
+
+.PHONY: partition-abstract top-synth top-floorplan top-place top-check-floorplan top-check-floorplan-fails top-early \
+  top-clean
+
+# Port-only partition netlist, for a view before the partition has a database
+$(ABSTRACT_NETLIST): $(wildcard rtl/channel_partition.sv)
+	@echo "partition-abstract: port-only netlist from the partition RTL"
+	@mkdir -p $(dir $@)
+	nice -n 10 yosys -q -p "read_liberty -lib $(KIT_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  read_liberty -lib $(subst %,lib,$(ABSTRACT_SRAM))_typ_1p20V_25C.lib; \
+	  read_slang -D SYNTHESIS --top channel_partition $(ABSTRACT_RTL); hierarchy -top channel_partition; proc; \
+	  delete channel_partition/c:*; opt_clean -purge; select channel_partition; write_verilog -noattr -selected $@"
+
+# Partition LEF and one Liberty view a corner, each in a session of its own
+# A temporary view without a partition database takes the intended 1,070 um outline.
+ABSTRACT_OUTLINE_UM = 1070
+
+partition-abstract: $(PARTITION_ABSTRACT)/channel_partition.lef
+
+$(PARTITION_ABSTRACT)/channel_partition.lef: $(or $(ABSTRACT_SOURCE_DB),$(ABSTRACT_NETLIST)) $(ABSTRACT_TIMING_DB) \
+  $(ABSTRACT_NETLIST) flow/knifefish/partition_abstract.tcl
+	@echo "partition-abstract: views into $(PARTITION_ABSTRACT)"
+	@mkdir -p $(PARTITION_ABSTRACT)
+	@for view in lib_slow lib_fast lib_typ lef; do \
+	  case $$view in \
+	    lib_fast) corner=fast; libs="$(KIT_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(subst %,lib,$(ABSTRACT_SRAM))_fast_1p32V_m55C.lib" ;; \
+	    lib_typ) corner=typ; libs="$(KIT_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(subst %,lib,$(ABSTRACT_SRAM))_typ_1p20V_25C.lib" ;; \
+	    *) corner=slow; libs="$(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(subst %,lib,$(ABSTRACT_SRAM))_slow_1p08V_125C.lib" ;; \
+	  esac; \
+	  ABSTRACT_VIEW=$${view%%_*} ABSTRACT_DIR=$(PARTITION_ABSTRACT) ABSTRACT_CORNER=$$corner PARTITION_DB=$(ABSTRACT_SOURCE_DB) \
+	  PARTITION_TIMING_DB=$(ABSTRACT_TIMING_DB) PARTITION_NETLIST=$(ABSTRACT_NETLIST) PARTITION_SDC=$(ABSTRACT_SDC) \
+	  PARTITION_SIZE=$(ABSTRACT_OUTLINE_UM) PLATFORM_DIR=$(KIT_VIEWS) TECH_LEF=$(KIT_VIEWS)/lef/sg13g2_tech.lef \
+	  SC_LEF=$(KIT_VIEWS)/lef/sg13g2_stdcell.lef PARTITION_MACRO_LEFS=$(subst %,lef,$(ABSTRACT_SRAM)).lef \
+	  PARTITION_LIBS="$$libs" \
+	  nice -n 10 openroad -exit -no_init -threads $(TOP_THREADS) flow/knifefish/partition_abstract.tcl \
+	    > $(PARTITION_ABSTRACT)/abstract_$$view.log 2>&1 || { tail -20 $(PARTITION_ABSTRACT)/abstract_$$view.log; exit 1; }; \
+	  grep "^Partition abstract" $(PARTITION_ABSTRACT)/abstract_$$view.log; \
+	done
+
+# Top synthesis, with the partition as a black box
+top-synth: $(TOP_PARTITION_VIEWS)/channel_partition.lef
+	@echo "top-synth: partition views from $(TOP_PARTITION_VIEWS)"
+	$(TOP_FLOW) synth
+	@awk '/=== design hierarchy ===/ { found = 1 } found && $$NF == "knifefish" { \
+	  print "top-synth: " $$1 " cells, " $$2 " um2 with the SRAMs, partitions as black boxes"; exit }' \
+	  $(TOP_BUILD)/reports/synth_stat.txt
+	@echo "top-synth: netlist in $(TOP_BUILD)/results/1_2_yosys.v"
+
+# Floorplan, macros, pins and power grid
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+	@echo "top-floorplan: database in $(TOP_BUILD)/results/2_floorplan.odb"
+
+# Placement with ideal clocks
+top-place: top-floorplan
+	$(TOP_FLOW) place
+	@echo "top-place: database in $(TOP_BUILD)/results/3_place.odb"
+
+# Check the placed top against the floorplan settings
+top-check-floorplan: top-place
+	$(PYTHON_EXE) scripts/check_top_floorplan.py --config flow/knifefish/config.mk --db $(TOP_BUILD)/results/3_place.odb
+
+# Show that the floorplan check fails on a wrong settings file
+top-check-floorplan-fails: top-place
+	! $(PYTHON_EXE) scripts/check_top_floorplan.py --config tests/cases/knifefish_wrong_floorplan.mk \
+	  --db $(TOP_BUILD)/results/3_place.odb
+
+# Constraints and taps of the placed top
+top-early: top-place
+	signoff run signoff/knifefish.toml --early $(TOP_BUILD)/results/3_place.odb -D partition_views=$(TOP_PARTITION_VIEWS)
+
+top-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
+
+.DEFAULT_GOAL := $(top_saved_default_goal)
