@@ -87,35 +87,59 @@ module calibration_engine (
     assign request_addr      = state == CAL_ISSUE ? {issue_strip, issue_bin} : PART_HIST_STATUS;
 
     // Response side
-    logic [6:0]  response_channel;
+    logic        response_taken;
     logic [6:0]  response_step;
-    logic [5:0]  response_slide;
-    logic [4:0]  response_index;
-    logic [36:0] window_sum;
-    logic [36:0] best_sum;
-    logic [4:0]  best_start;
-    logic [36:0] next_sum;
+    logic        response_odd;
     logic        response_init;
     logic        response_end;
-    logic        last_better;
-    logic        response_last;
+    logic        response_complete;
+    logic        response_first;
+    logic        response_subtract;
+    logic [36:0] window_sum;
+    logic [36:0] sum_base;
+    logic [36:0] sum_addend;
+    logic [20:0] low_sum;
+    (* keep *) logic [16:0] high_sum;
+    (* keep *) logic [16:0] high_sum_carry;
+    logic [36:0] next_sum;
 
-    assign response_slide = response_step[5:0] - window;
-    assign response_index = response_slide[5:1];
+    assign response_taken = response_seen && (state == CAL_ISSUE || state == CAL_DRAIN);
     assign response_init  = response_step < {1'b0, window};
     assign response_end   = response_step == last_step;
-    assign response_last  = response_end && response_channel == 7'(CHANNELS - 1);
+
+    // The slide step, step - W, is odd when step and W differ in their lowest bit
+    assign response_odd = response_step[0] != window[0];
+
+    // The last bin of the first sum completes the sum for start 0, and bin s+W at an odd slide step the one for start s+1
+    assign response_complete = response_init ? response_step[5:0] == window - 6'd1 : response_odd;
+
+    // The first bin of a channel starts a new sum, since the register still holds the last sum of the channel before
+    assign sum_base = response_first ? 37'd0 : window_sum;
 
     // Subtract bin s before adding bin s+W, so that the sum never exceeds W full bins.
-    always_comb begin
-        if (!response_init && !response_slide[0]) begin
-            next_sum = window_sum - {5'd0, response_bin};
-        end else begin
-            next_sum = window_sum + {5'd0, response_bin};
-        end
-    end
+    assign sum_addend = {5'd0, response_bin} ^ {37{response_subtract}};
 
-    assign last_better = next_sum > best_sum;
+    // Form the upper 17 bits for both carries out of the lower 20, so that no carry runs through all 37 bits.
+    // The two upper sums are kept, since synthesis would otherwise fold them back into one chain.
+    assign low_sum        = {1'b0, sum_base[19:0]} + {1'b0, sum_addend[19:0]} + 21'(response_subtract);
+    assign high_sum       = sum_base[36:20] + sum_addend[36:20];
+    assign high_sum_carry = sum_base[36:20] + sum_addend[36:20] + 17'd1;
+    assign next_sum       = {low_sum[20] ? high_sum_carry : high_sum, low_sum[19:0]};
+
+    // Compare side
+    logic [36:0] best_sum;
+    logic [4:0]  best_start;
+    logic        sum_valid;
+    logic [4:0]  sum_start;
+    logic [6:0]  sum_channel;
+    logic        sum_better;
+    logic        sum_last;
+    logic        calibration_last;
+
+    // Start 0 opens the channel, and ties keep the lower start
+    assign sum_better       = sum_start == 5'd0 || window_sum > best_sum;
+    assign sum_last         = sum_valid && sum_start == 5'd31;
+    assign calibration_last = sum_last && sum_channel == 7'(CHANNELS - 1);
 
     // Sequence the calibration
     always_ff @(posedge clk or negedge rst_n) begin
@@ -172,7 +196,7 @@ module calibration_engine (
                     end
                 end
                 default: begin
-                    if (response_seen && response_last) begin
+                    if (calibration_last) begin
                         state <= CAL_IDLE;
                     end
                 end
@@ -185,31 +209,49 @@ module calibration_engine (
     // Slide the window over the responses
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            response_channel <= 7'd0;
-            response_step    <= 7'd0;
-            window_sum       <= 37'd0;
-            best_sum         <= 37'd0;
-            best_start       <= 5'd0;
+            response_step     <= 7'd0;
+            response_first    <= 1'b1;
+            response_subtract <= 1'b0;
+            window_sum        <= 37'd0;
         end else if (state == CAL_IDLE) begin
-            response_channel <= 7'd0;
-            response_step    <= 7'd0;
-            window_sum       <= 37'd0;
-            best_sum         <= 37'd0;
-            best_start       <= 5'd0;
-        end else if (response_seen && (state == CAL_ISSUE || state == CAL_DRAIN)) begin
-            if (response_end) begin
-                response_channel <= response_channel + 7'd1;
-                response_step    <= 7'd0;
-                window_sum       <= 37'd0;
-                best_sum         <= 37'd0;
-                best_start       <= 5'd0;
-            end else begin
-                response_step <= response_step + 7'd1;
-                window_sum    <= next_sum;
-                if (!response_init && !response_slide[0] && window_sum > best_sum) begin
-                    best_sum   <= window_sum;
-                    best_start <= response_index;
-                end
+            response_step     <= 7'd0;
+            response_first    <= 1'b1;
+            response_subtract <= 1'b0;
+        end else if (response_taken) begin
+            response_step     <= response_end ? 7'd0 : response_step + 7'd1;
+            response_first    <= response_end;
+            response_subtract <= response_complete && !response_end;
+            window_sum        <= next_sum;
+        end
+    end
+
+    // Compare each sum with the best one in the cycle after the sum is formed
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= response_taken && response_complete;
+        end
+    end
+
+    // Keep the best sum of the channel
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            best_sum    <= 37'd0;
+            best_start  <= 5'd0;
+            sum_start   <= 5'd0;
+            sum_channel <= 7'd0;
+        end else if (state == CAL_IDLE) begin
+            sum_start   <= 5'd0;
+            sum_channel <= 7'd0;
+        end else if (sum_valid) begin
+            sum_start <= sum_start + 5'd1;
+            if (sum_last) begin
+                sum_channel <= sum_channel + 7'd1;
+            end
+            if (sum_better) begin
+                best_sum   <= window_sum;
+                best_start <= sum_start;
             end
         end
     end
@@ -219,15 +261,15 @@ module calibration_engine (
     logic [4:0]               final_start;
     logic                     final_empty;
 
-    // Compare the window at start 31 with the last response
-    assign final_start = last_better ? 5'd31 : best_start;
-    assign final_empty = best_sum == 37'd0 && next_sum == 37'd0;
+    // Compare the window at start 31 with the best of the others
+    assign final_start = sum_better ? 5'd31 : best_start;
+    assign final_empty = best_sum == 37'd0 && window_sum == 37'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result <= '0;
-        end else if (response_seen && response_end && (state == CAL_ISSUE || state == CAL_DRAIN)) begin
-            result[response_channel] <= {final_empty, final_start};
+        end else if (sum_last) begin
+            result[sum_channel] <= {final_empty, final_start};
         end
     end
 
