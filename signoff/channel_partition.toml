@@ -9,6 +9,10 @@ gds = "build/channel_partition/results/ihp-sg13g2/channel_partition/base/6_final
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The partition is tested inside the top's bench, whose level-1 ring holds the single-port SRAM
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 # Modes
 # The flow times the functional SDC with scan_en and test_mode free; sign-off holds them low here.
 [[mode]]

@@ -63,8 +63,38 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/detail_place.tcl
+# Repair slew and capacitance with wide margins, here and at global routing. Against the extracted layout, the
+# global-route estimate read the slew at SRAM inputs 40 to 60% low and missed the SRAMs' 0.6 ns input limit.
+export SLEW_MARGIN = 45
+export CAP_MARGIN = 25
+
+# Clock tree
+# The cells' fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export CTS_SNAPSHOTS = 1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PARTITION_FLOW)/post_cts.tcl
+export PARTITION_SDC = $(SDC_FILE)
+export READ_CLOCK_LEAD = 0.4
+export READ_CLOCK_LEAD_RANGE = 0.35 0.6
+export CLOCK_ENTRY_BUFFER = sg13g2_buf_16
+export PARTITION_LATENCY_BUDGET = 1.8
+export SKEW_LIMIT = 0.8
+# Repair to a margin at both corners. Sign-off reads slow-corner wires with 12% more capacitance and fast-corner
+# wires with 12% less than the flow's estimate.
+export SETUP_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SUPPLY_TOP_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/global_route.tcl
+# The global-route hook repairs antennas with a margin, in place of the stock repair without one
+export SKIP_ANTENNA_REPAIR = 1
+
+# Fill
+# Decap cells break Metal1 spacing rules (M1.b) on this kit, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -7,7 +7,8 @@ PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/knifefish
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
-PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/knifefish/abstract
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/knifefish/abstract
+export FLOW_LIBRARY = $(PROJECT_ROOT)/flow/lib
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -76,6 +77,42 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
+
+# Clock tree
+# The H-tree is built by script and the tree builder runs only below its centre, on the nets that htree.tcl names.
+# The west arms stand 100 um from the keep-out at the partitions' clock pin, 0.12 um less at the pin's centre line.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
+export HTREE_BUFFER = sg13g2_buf_16
+export HTREE_TAP_BUFFER = sg13g2_buf_8
+export HTREE_SEGMENT_UM = 600
+export HTREE_TAP_INSET_UM = 10
+export HTREE_KEEPOUT_CLEARANCE_UM = 99.5
+export TOP_DELAY_BUFFER = sg13g2_buf_4
+export TOP_DELAY_STAGES = 4
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 250
+export CTS_SNAPSHOTS = 1
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_READ_LEAD = 0.4
+export SRAM_CLOCK_STAGE_NS = 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+
+# Fill
+# Decap cells break Metal1 spacing (M1.b) on this kit, so the rows take plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Layout
+# The partition's layout comes from its hand-off, or from its own flow until there is one.
+PARTITION_GDS = $(firstword $(wildcard $(PARTITION_VIEWS)/channel_partition.gds \
+  $(PROJECT_ROOT)/build/channel_partition/results/ihp-sg13g2/channel_partition/base/6_final.gds))
+export ADDITIONAL_GDS += $(PARTITION_GDS)
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,27 @@
+# Channel partition global routing
+
+source $::env(FLOW_LIBRARY)/clocks.tcl
+source $::env(FLOW_LIBRARY)/slack.tcl
+source $::env(FLOW_LIBRARY)/query.tcl
+
+set corners {slow fast}
+set srams [lmap inst [instances_of_master RM_IHPSG13_2P_512x32_c2_bm_bist] {$inst getName}]
+
+# Repair antennas
+# Keep a margin under the ratio limits, since detailed routing lengthens some wires beyond their guides.
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+
+# Report timing with global-route parasitics
+report_corner_slack "Global route" $corners
+report_hold_buffers "Global route"
+report_clock_tree $corners $srams $::env(PARTITION_LATENCY_BUDGET) $::env(SKEW_LIMIT) \
+  {*}$::env(READ_CLOCK_LEAD_RANGE)
+foreach sram $srams {
+  puts "Global route: histogram loop of $sram"
+  report_checks -scenes slow -path_delay max -from [get_pins $sram/A_CLK] -to [get_pins $sram/B_DIN*] -format end
+}
+report_checks -scenes slow -path_delay max -group_path_count 5 -format end
+report_checks -scenes fast -path_delay min -group_path_count 5 -format end

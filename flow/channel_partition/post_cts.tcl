@@ -1,0 +1,134 @@
+# Channel partition timing after the clock tree
+
+source $::env(FLOW_LIBRARY)/query.tcl
+source $::env(FLOW_LIBRARY)/clocks.tcl
+source $::env(FLOW_LIBRARY)/slack.tcl
+
+set corners {slow fast}
+set srams [lmap inst [instances_of_master RM_IHPSG13_2P_512x32_c2_bm_bist] {$inst getName}]
+set read_clocks [get_pins [lmap sram $srams {string cat $sram /A_CLK}]]
+set block [ord::get_db_block]
+
+# Split each tree buffer's loads into groups within the fanout limit, in order of x, each under a buffer of its own.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set loads [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set pins [lmap iterm $members {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $members {lindex [$iterm getAvgXY] 1}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $members {lindex [$iterm getAvgXY] 2}]] / [llength $members]}]
+      insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [get_pins $pins] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name [$inst getName]_split
+    }
+    puts "Clocks: [$inst getName] drove [llength $loads] loads, now $groups buffers"
+  }
+}
+
+# Keep the tree within the fanout limit
+# The tree builder left the roots of some small gated trees driving 16 buffers, over the cells' limit of 8.
+split_clock_fanout 8
+
+# Buffer the clock at its pin
+# The tree builder puts its root buffer at the middle of the sinks, so the port would drive about 0.16 pF of wire
+# from the inner edge and add 0.3 to 0.45 ns to every sink. A buffer at the pin drives that wire instead.
+set clock_pin_box [[$block findBTerm clk] getBBox]
+set clock_location [list [ord::dbu_to_microns [$clock_pin_box xMin]] \
+  [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 2.0}]]
+insert_buffer -buffer_cell $::env(CLOCK_ENTRY_BUFFER) -net [get_nets clk] -location $clock_location \
+  -buffer_name clock_entry -net_name clock_entry_net
+puts "Clocks: entry buffer at $clock_location"
+
+# Time the built tree
+# The placement SDC gave A_CLK its lead as ideal latency, which a propagated clock would still add. Remove it.
+unset_clock_latency $read_clocks
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree $corners $srams 99 99 -99 99
+
+# Build the read-clock lead
+# The tree builder balances A_CLK with B_CLK. Give each A_CLK a buffer of its own, and feed that buffer from the
+# lowest level of the tree above its leaf that makes A_CLK at least READ_CLOCK_LEAD ahead of B_CLK at the slow corner.
+set lead_target $::env(READ_CLOCK_LEAD)
+foreach sram $srams {
+  set macro [$block findInst $sram]
+  set leaf_net [[$macro findITerm A_CLK] getNet]
+  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  set buffer_cell [[$leaf_buffer getMaster] getName]
+  set buffer_name [string map {. _ / _} $sram]_read_clock
+  set pin_box [[$macro findITerm A_CLK] getBBox]
+  set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+  insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $sram/A_CLK] -buffer_name $buffer_name \
+    -net_name ${buffer_name}_net -location $location
+  set buffer [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
+  set buffer_input [$buffer findITerm A]
+
+  # Climb the tree one level at a time
+  set source_net $leaf_net
+  set lead -99
+  while {$lead < $lead_target} {
+    set driver [$source_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "Clocks: $sram A_CLK reaches the clock port with a lead of [format %.3f $lead] ns"
+      break
+    }
+    set driver_input [[$driver getInst] findITerm A]
+    if {$driver_input eq "NULL"} {
+      error "Clocks: the tree above $sram/A_CLK has a cell without input A: [[$driver getInst] getName]"
+    }
+    set source_net [$driver_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $source_net
+    estimate_parasitics -placement
+    set lead [expr {[clock_arrival $sram/B_CLK slow max] - [clock_arrival $sram/A_CLK slow max]}]
+    puts [format "Clocks: %s A_CLK from net %s, lead %.3f ns" $sram [$source_net getName] $lead]
+  }
+}
+
+# Check the fanout again after the lead buffers
+split_clock_fanout 8
+
+# Read the constraints against the built tree
+# SDC_FILE is unset in this stage, so the flow passes the functional SDC as PARTITION_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(PARTITION_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corner_slack "Clock tree" $corners
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the repaired tree
+report_corner_slack "Clock tree repaired" $corners
+report_hold_buffers "Clock tree repaired"
+report_clock_tree $corners $srams $::env(PARTITION_LATENCY_BUDGET) $::env(SKEW_LIMIT) \
+  {*}$::env(READ_CLOCK_LEAD_RANGE)
+foreach sram $srams {
+  puts "Clocks: histogram loop of $sram"
+  report_checks -scenes slow -path_delay max -from [get_pins $sram/A_CLK] -to [get_pins $sram/B_DIN*] -format end
+}
+report_checks -scenes fast -path_delay min -group_path_count 5 -format end
+report_checks -scenes slow -path_delay max -group_path_count 5 -format end
+
+# Connect the supplies of the new buffers
+global_connect

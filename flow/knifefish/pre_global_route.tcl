@@ -1,0 +1,67 @@
+# Top routing layers and partition antennas
+
+source $::env(FLOW_LIBRARY)/query.tcl
+
+# Reserve capacity by layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# Keep the clock trunk and the tree's upper levels on Metal5 and TopMetal1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-$::env(MAX_ROUTING_LAYER)
+puts "Global route: signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), clock trunk on Metal5 and up"
+
+# Put an antenna diode beside each partition input and each top gate that a partition drives
+# The partition abstract carries no antenna figures, so the router's check cannot see the gates behind a partition
+# pin, nor a partition's drivers as diffusion. The strip inputs have no rows beside them, and their top wiring is the
+# 10 um from the die edge.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set midline [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+set ::diode_count 0
+
+proc place_diode { net x y } {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diode [odb::dbInst_create [ord::get_db_block] $master partition_antenna_$::diode_count]
+  $diode setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr ::diode_count
+}
+
+set protected_gates 0
+foreach partition [instances_of_master channel_partition] {
+  set box [$partition getBBox]
+  set inner_y [expr {[ord::dbu_to_microns [$box yMin]] > $midline ? [ord::dbu_to_microns [$box yMin]] - 8.0 :
+    [ord::dbu_to_microns [$box yMax]] + 4.0}]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [ord::dbu_to_microns [$pin_box xMin]]
+    set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+    if { [$iterm isInputSignal] } {
+      if { abs($pin_y - $inner_y) < 20.0 } {
+        place_diode $net $pin_x $inner_y
+      }
+      continue
+    }
+    foreach load [$net getITerms] {
+      set gate [$load getInst]
+      if { [$load isInputSignal] && [[$gate getMaster] getType] eq "CORE" } {
+        lassign [$gate getLocation] gate_x gate_y
+        place_diode $net [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]
+        incr protected_gates
+      }
+    }
+  }
+}
+puts "Global route: $::diode_count antenna diodes, [expr {$::diode_count - $protected_gates}] at partition inputs and\
+  $protected_gates at top gates that partitions drive"
+
+# Legalize the diodes and tie their supplies
+detailed_placement
+check_placement -verbose
+global_connect
