@@ -1,0 +1,19 @@
+// Clock gate cell model for the unit bench
+
+module sg13g2_slgcp_1 (
+    input  logic CLK,
+    input  logic GATE,
+    input  logic SCE,
+    output logic GCLK
+);
+
+    logic enable_latched;
+
+    // Latch the enable while the clock is low
+    always_latch begin
+        if (!CLK) enable_latched = GATE | SCE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
