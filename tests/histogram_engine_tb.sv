@@ -118,10 +118,15 @@ module histogram_engine_tb;
         @(negedge clk);
     endtask
 
+    // Expect one count too many everywhere when asked, to show that a wrong count is reported
+    bit wrong_expectation = 1'b0;
+
     task automatic check_bin(input int word);
         logic [31:0] data;
+        logic [31:0] wanted;
         read_bin(word, data);
-        if (data !== 32'(expected[word])) fail($sformatf("word %0d: expected %0d, seen %0d", word, expected[word], data));
+        wanted = 32'(expected[word]) + 32'(wrong_expectation);
+        if (data !== wanted) fail($sformatf("word %0d: expected %0d, seen %0d", word, wanted, data));
     endtask
 
     task automatic check_all_bins();
@@ -373,6 +378,7 @@ module histogram_engine_tb;
 
     initial begin
         $display("histogram engine unit bench");
+        wrong_expectation = $test$plusargs("wrong_expectation");
         for (int word = 0; word < 384; word++) expected[word] = 0;
         idle(40);
         rst_n = 1'b1;

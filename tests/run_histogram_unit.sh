@@ -27,9 +27,18 @@ if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
 fi
 
 # Run and follow the cases as they finish
+# With --self-test every expected count is one too high, and the bench must then report failures.
+self_test=0
+plusargs=()
+if [ "${1:-}" = "--self-test" ]; then
+    self_test=1
+    plusargs=(+wrong_expectation)
+    log="$build/self_test.log"
+    echo "self-test: every expected count one too high"
+fi
 echo "running"
 cd "$root"
-timeout 120 "$build/obj/histogram_engine_tb" > "$log" 2>&1
+timeout 120 "$build/obj/histogram_engine_tb" "${plusargs[@]}" > "$log" 2>&1
 status=$?
 grep -E "^(CASE|PASS|FAIL|  mismatch)|read and write of word|port A reads word" "$log" | head -200
 
@@ -47,4 +56,12 @@ if grep -q "%Error\|Assertion failed\|watchdog" "$log"; then
     failed=$((failed + 1))
 fi
 echo "$passed passed, $failed failed"
+if [ "$self_test" -eq 1 ]; then
+    if [ "$failed" -gt 0 ] && [ -n "$summary" ] && [ "$passed" -eq 0 ]; then
+        echo "self-test passed: every case reported the wrong expectation"
+        exit 0
+    fi
+    echo "self-test failed: a wrong expectation was not reported in every case"
+    exit 1
+fi
 [ "$failed" -eq 0 ]
