@@ -4,6 +4,9 @@ ifneq ($(wildcard flow/knifefish/rules.mk),)
 include flow/knifefish/rules.mk
 endif
 
+# Checks of the project's own, one file a group
+include $(sort $(wildcard mk/*.mk))
+
 PROJECT_ROOT := $(abspath .)
 NUM_CORES ?= 8
 PYTHON_EXE ?= python3
@@ -15,13 +18,16 @@ PARTITION_SDC := $(PROJECT_ROOT)/constraints/$(PARTITION)_func.sdc
 PARTITION_BUILD := $(PROJECT_ROOT)/build/$(PARTITION)
 PARTITION_RESULTS := $(PARTITION_BUILD)/results/ihp-sg13g2/$(PARTITION)/base
 PARTITION_CHECKS := $(PARTITION_BUILD)/checks
+PARTITION_VIEWS := $(PARTITION_BUILD)/views
 PARTITION_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(PARTITION_BUILD) NUM_CORES=$(NUM_CORES)
 PARTITION_OPENROAD = FLOW_LIBRARY=$(PROJECT_ROOT)/flow/lib nice -n 10 openroad -no_init -threads $(NUM_CORES) -exit
 PARTITION_FLOORPLAN_CHECK = $(PYTHON_EXE) scripts/check_floorplan.py --db $(PARTITION_RESULTS)/3_3_place_gp.odb
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-timing \
-	partition-checks partition-checks-fail partition-early ci-partition partition-clean
+	partition-checks partition-checks-fail partition-early ci-partition partition-clean partition-cts \
+	partition-global-route partition-route partition-final partition-views partition-clock-check \
+	partition-clock-check-fail partition-signoff
 
 partition-synth:
 	$(PARTITION_FLOW) synth
@@ -34,6 +40,52 @@ partition-global-place: partition-floorplan
 
 partition-place: partition-floorplan
 	$(PARTITION_FLOW) place
+
+partition-cts: partition-place
+	$(PARTITION_FLOW) cts
+
+partition-global-route: partition-cts
+	$(PARTITION_FLOW) grt
+
+partition-route: partition-global-route
+	$(PARTITION_FLOW) route
+
+partition-final: partition-route
+	$(PARTITION_FLOW) finish
+
+# Timing models at each corner, the abstract, and the layout, netlist and parasitics for the top
+partition-views: partition-final
+	mkdir -p $(PARTITION_VIEWS)
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_DB=$(PARTITION_RESULTS)/6_final.odb \
+		PARTITION_SDC=$(PARTITION_SDC) PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+		$(PARTITION_OPENROAD) flow/$(PARTITION)/views.tcl -log $(PARTITION_VIEWS)/$$corner.log || exit 1; \
+	done
+	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_VIEWS)/$(PARTITION).gds
+	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION_VIEWS)/$(PARTITION).v
+	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_VIEWS)/$(PARTITION).spef
+
+# Check skew, the read-clock lead and the hold buffer share on the routed partition at both corners
+PARTITION_CLOCK_LIMITS = PARTITION_LATENCY_BUDGET=1.8 SKEW_LIMIT=0.8 READ_CLOCK_LEAD_RANGE="0.35 0.6" \
+	HOLD_AREA_LIMIT_PCT=8
+partition-clock-check: partition-final
+	mkdir -p $(PARTITION_CHECKS)
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner PARTITION_DB=$(PARTITION_RESULTS)/6_final.odb PARTITION_SDC=$(PARTITION_SDC) \
+		PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef $(PARTITION_CLOCK_LIMITS) \
+		$(PARTITION_OPENROAD) flow/$(PARTITION)/clock_check.tcl -log $(PARTITION_CHECKS)/clock_$$corner.log || exit 1; \
+	done
+
+# Show that the check fails on the tree before the read-clock lead is built
+partition-clock-check-fail: partition-cts
+	mkdir -p $(PARTITION_CHECKS)
+	CHECK_CORNER=slow PARTITION_DB=$(PARTITION_RESULTS)/4_1_pre_repair_hold_setup.odb PARTITION_SDC=$(PARTITION_SDC) \
+		PARTITION_SPEF= $(PARTITION_CLOCK_LIMITS) \
+		$(PARTITION_OPENROAD) flow/$(PARTITION)/clock_check.tcl > $(PARTITION_CHECKS)/clock_no_lead.log 2>&1; \
+		test $$? -eq 1 && grep "CHECK FAIL clock_tree" $(PARTITION_CHECKS)/clock_no_lead.log
+
+partition-signoff: partition-final
+	signoff run signoff/$(PARTITION).toml -j $(NUM_CORES) --out build/signoff/$(PARTITION)
 
 partition-timing: partition-place
 	mkdir -p $(PARTITION_CHECKS)
@@ -69,3 +121,47 @@ ci-partition: partition-checks partition-checks-fail partition-early
 partition-clean:
 	rm -rf $(PARTITION_BUILD)/results $(PARTITION_BUILD)/logs $(PARTITION_BUILD)/reports $(PARTITION_BUILD)/objects \
 		$(PARTITION_CHECKS)
+
+# Layout pictures for runs/, made by scripts/layout_picture.py from each level's GDS
+KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+PICTURE = klayout -zz -rd lyp=$(KIT_LAYER_PROPERTIES) -rd pixels=700 -r scripts/layout_picture.py
+
+.PHONY: pictures
+pictures:
+	$(PICTURE) -rd gds=$(PARTITION_RESULTS)/6_final.gds -rd out=runs/channel_partition_routed.png
+	$(if $(wildcard build/knifefish/results/6_final.gds),$(PICTURE) -rd gds=build/knifefish/results/6_final.gds \
+		-rd out=runs/knifefish_routed.png)
+
+# Tests run on every landing
+CI_JOBS ?= 12
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+
+.PHONY: test test-model test-histogram test-function-partition test-function-top test-flow
+
+test-model:
+	python3 tests/test_model.py
+	python3 tests/test_model.py --self-test
+
+test-histogram:
+	bash tests/run_histogram_unit.sh
+	bash tests/run_histogram_unit.sh --self-test
+
+test-function-partition:
+	signoff run signoff/channel_partition.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) \
+		--out build/signoff/channel_partition.function
+
+test-function-top:
+	signoff run signoff/knifefish.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) \
+		--out build/signoff/knifefish.function
+
+test-flow:
+	$(MAKE) ci-partition
+	$(MAKE) top-check-floorplan top-check-floorplan-fails top-early
+
+test:
+	$(MAKE) test-model
+	$(MAKE) test-histogram
+	$(MAKE) test-function-partition
+	$(MAKE) test-function-top
+	$(MAKE) test-flow
+	@echo "test: every step passed"

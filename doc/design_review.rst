@@ -3,7 +3,7 @@ Knifefish-LBS design review
 
 The design was reviewed from its first specification before design work,
 and every finding below was shown on a worked case. The specification
-carries each fix. R14 to R18 were found later by reading the fixed
+carries each fix. R14 to R17 were found later by reading the fixed
 specification, and were fixed the same way. The last column names the run or
 check that must show the fix.
 
@@ -155,26 +155,6 @@ check that must show the fix.
        compensated, and the specification says so.
      - Run ``l1_latency`` with mixed delays
    * - R16
-     - Trigger outputs miss 4.2 ns at the mean clock arrival
-     - With registers at about 3.0 ns, 8.316 - 0.25 - 4.2 = 3.87 ns from the
-       ``clk`` port leaves almost nothing for clock-to-output, the port buffer
-       and OCV.
-     - serious
-     - Output registers on an early clock branch that arrives by about 2.9 ns,
-       with the latest sink at most 0.8 ns after it.
-     - Top output-path timing in flat timing and sign-off
-   * - R17
-     - Strip-input hold omits the clock delay ahead of the partition
-     - Strip data may change at 0 ns at the chip's ``clk`` port while the
-       partition clock pin sees the edge about 1.2 ns later. Only 10 um lie
-       between partition edge and die edge for repair, so flat timing fails
-       hold on all 576 strip inputs.
-     - serious
-     - Strip input delays are referred to the chip clock port by subtracting
-       the tap arrival (minimum about -1.2 ns at the slow corner), and
-       hold-buffer area is reserved inside the partition.
-     - Partition constraints and flat timing at both corners
-   * - R18
      - Window and calibration result could refer to different phases
      - With offset 8 and raw phases 10 to 13, calibration returns start 10,
        but a window on the aligned phase (18 to 21) at start 10 rejects every
@@ -182,3 +162,23 @@ check that must show the fix.
      - serious
      - The window compares the raw phase, the same phase as the histogram.
      - Run ``calibration``
+   * - R17
+     - ``l1a`` has no sampling cycle within the crossing
+     - A level-1 source that holds ``l1a`` for all three cycles of a crossing
+       gives three triggers if every cycle is sampled, and three such accepts
+       in a row overfill the 8-event FIFO. A one-cycle pulse outside the
+       strobe cycle is lost if only that cycle is sampled.
+     - serious
+     - ``l1a`` is sampled only in an accepted strobe cycle, giving at most one
+       trigger per crossing, and the specification says so.
+     - Run ``l1_latency``: ``l1a`` held for three cycles, and a pulse in the
+       second cycle only
+
+Two later cases did not hold. One held that the trigger outputs miss their
+4.2 ns budget with their registers at the mean clock arrival, and the other
+that strip-input hold omits the clock delay ahead of the partition. Both
+counted the budget from the edge at the ``clk`` port, but every port budget
+counts from the mean clock arrival at the registers, so the output registers
+keep 3.87 ns from their own edge and the strip minimum is met at the chip
+ports. The partition still holds its strip minimum one tap arrival below
+the chip's, as the specification's partition port budgets give.

@@ -71,13 +71,17 @@ synchronous to ``clk`` that is high in one cycle of every three, in the cycle
 in which the samplers present a new crossing. Every unit counts crossings
 from the accepted strobes. A strobe less than three cycles after the last
 accepted one is ignored and counted, and a missing strobe gives no frame.
+``l1a`` belongs to the crossing of the strobe that it accompanies. It is
+sampled only in an accepted strobe cycle, so a source may hold it for all
+three cycles of a crossing and still gives one trigger, while a pulse in
+another cycle of the crossing is not seen.
 The SDC names the clocks ``clk`` and ``hclk`` in both modes.
 
 The sizing parameter is ``DELAY_DEPTH``, the number of stages in each
-strip's delay line. It is 32 by default and may be set from 16 to 48. It is
-fixed once from the first synthesis to bring the partition nearest 16,000
-cells, and the top instantiates the partition without overriding it. It
-sets the alignment range, not the throughput.
+strip's delay line. It may be set from 16 to 48 and is 48, fixed once from
+the first synthesis to bring the partition nearest 16,000 cells. The top
+instantiates the partition without overriding it. It sets the alignment
+range, not the throughput.
 
 Pipeline and latency
 --------------------
@@ -122,7 +126,7 @@ timing anywhere on this path must be taken out elsewhere on the same path.
 
 Example: with offset 20 and raw phase 15 the sum is 35, so the hit is
 carried. At D = 0 its last beat is on ``trig_data`` 12 cycles after its
-strobe cycle. At D = 31 (``DELAY_DEPTH`` = 32) it is 12 + 3 x 31 = 105
+strobe cycle. At D = 47 (``DELAY_DEPTH`` = 48) it is 12 + 3 x 47 = 153
 cycles. With raw phase 11 the sum is 31, the hit stays, and it takes 9
 cycles at D = 0.
 
@@ -453,23 +457,20 @@ Budget                                      Target        First estimate, slow c
 Insertion to any flip-flop or SRAM          5.1 ns        Feed 0.8, H 0.4, partition tree 1.8 ns,
                                                           3.0 ns mean
 Tap spread                                  100 ps        Matched branches of 875 um
-Trigger output registers (early branch)     by 2.9 ns     Branch taken before the top tree
-Latest sink after the early branch          0.8 ns        3.7 ns at most
+Port registers from the mean arrival        300 ps        500 ps where an SRAM is on the path
 Skew over all sinks                         0.8 ns
 SRAM read clocks                            0.4 ns ahead  About 2.6 ns
 ==========================================  ============  ========================================
 
-The trigger output registers are clocked from an early branch of the top
-tree. The 4.2 ns output budget leaves 8.316 - 0.25 - 4.2 = 3.87 ns from the
-edge at the ``clk`` port to the data at the output port. Clock-to-output
-through the register, the port buffer and 20 fF takes about 0.8 ns, and 5%
-OCV on a path of about 3.8 ns takes about 0.2 ns more. A register clocked at
-the mean arrival of 3.0 ns therefore misses, and the branch must arrive by
-about 2.9 ns. The latest sink of the whole tree arrives at most 0.8 ns after
-the early branch. Because the SRAM read clocks, at about 2.6 ns, are the
-earliest sinks, the skew target over all sinks holds the latest logic sink
-to about 3.4 ns in practice. The DAQ outputs have 8.316 - 0.25 - 3.3 =
-4.77 ns and are clocked at the mean arrival.
+Every chip port budget counts from the mean clock arrival at the registers,
+as the specification's limits define it, not from the edge at the ``clk``
+port. The trigger outputs therefore have 8.316 - 0.25 - 4.2 = 3.87 ns from
+the edge at their own registers for clock-to-output, the port buffer, the
+wire and OCV, about 1 ns of which is used. The registers on port paths must
+arrive within 300 ps of the mean (500 ps with an SRAM on the path), so the
+trigger and DAQ output registers are clocked with the rest of the top's
+logic and take no branch of their own. An early branch for the trigger
+registers would only move them out of that window.
 
 Every SRAM read clock is clocked about 0.4 ns ahead of its own logic, and
 the histogram write clock ``B_CLK`` with the logic. This gives the read
@@ -522,48 +523,40 @@ Partition ports
 Every partition input is captured in a register at the pin, and every output
 is driven from a register. One constraint set serves all four placements,
 because the taps arrive within 100 ps and the south pair is only mirrored.
-Partition delays are given against the partition's own clock pin.
+Partition delays count from the mean clock arrival at the partition's own
+registers, as the chip's do.
 
 =====================================  =====================  =====================
 Ports                                  Maximum                Minimum
 =====================================  =====================  =====================
-``strip_hit``, ``strip_phase``         3.9 ns less the tap    0 ns less the tap
-                                       arrival (2.7 ns slow)  arrival (-1.2 ns slow)
-``bx_crossing``, ``rst_n``,            4.5 ns input           first estimate 1.6 ns
+``strip_hit``, ``strip_phase``         3.9 ns input           minus the tap arrival
+                                                              (-1.25 ns slow,
+                                                              -0.85 ns typical,
+                                                              -0.65 ns fast)
+``bx_crossing``, ``rst_n``,            4.5 ns input           -0.4 ns
 ``bus_*`` in, ``edge_lo_in``,
-``edge_hi_in``
+``edge_hi_in``, ``scan_in``
 ``hit_out``, ``edge_lo_out``,          4.5 ns output          0 ns
 ``edge_hi_out``, ``bus_rdata``,
-``bus_rvalid``
+``bus_rvalid``, ``scan_out``
 =====================================  =====================  =====================
 
-The strip inputs are timed from the chip's ``clk`` port, because the sampler
-launches them there. Strip data may change from 0 ns after the edge at the
-``clk`` port and is valid 3.7 ns after it, plus about 0.2 ns of top routing
-to the partition pin. The partition's clock pin sees that edge one
-tap arrival later, about 1.2 ns at the slow corner. The partition therefore
-refers its strip input delays to the chip's clock port by subtracting the
-tap arrival at each corner, which gives a minimum input delay of about
--1.2 ns and a maximum of about 2.7 ns at the slow corner. The values at the
-fast corner come from the fast-corner tap arrival in the H-tree timing.
-Flat timing checks both against the real tree.
-
-Hold on the strip inputs then needs about 3.0 ns of delay between each pin
-and its input register at the slow corner (1.2 ns tap, 1.8 ns partition tree,
-0.05 ns hold uncertainty and about 0.15 ns OCV, less about 0.2 ns of pin
-wiring). At about 0.7 ns per ``sg13g2_dlygate4sd3_1`` (16.3 um2) that is 4 to
-5 cells on each of the 144 strip inputs, about 700 cells and 11,500 um2, or
-3.5% of the partition's synthesized area. The top has only 10 um between a
-partition edge and the die edge, so this repair cannot be made at the top,
-and the area is reserved inside the partition next to the outer edge.
+The strip maximum is the chip's 3.7 ns plus about 0.2 ns of top routing to
+the partition pin. At the chip ports the strip minimum is 0 ns from the mean
+arrival. The partition holds its strip minimum one tap arrival below that,
+so that strip data may also change as early as a sampler clocked at the
+H-tree's entry would change it. The hold repair that this needs is made
+inside the partition, next to its outer edge, because the top has only
+10 um between a partition edge and the die edge and can add no delay there.
+At about 0.7 ns per ``sg13g2_dlygate4sd3_1`` (16.3 um2) the margin costs
+about two cells on each of the 144 strip inputs at the slow corner, about
+300 cells and 4,700 um2, or 1.4% of the partition's synthesized area.
 
 Edge-strip and partition-to-top paths have most of about 4 ns of clock path
 unshared, so OCV adds about 0.4 ns of hold, which the receiving side pays.
-The first estimate of 1.6 ns for the minimum input delay of the inner-edge
-inputs is the launch clock (about 1.8 ns after the receiving clock pin) plus
-0.25 ns clock-to-output, less that 0.4 ns. The partition-1-to-partition-2
-edge path runs diagonally through the spine, about 1.7 mm, register to
-register. All partition budgets are checked, and rewritten from the
+The inner-edge and top inputs therefore have a minimum of -0.4 ns. The
+partition-1-to-partition-2 edge path runs diagonally through the spine,
+about 1.7 mm, register to register. All partition budgets are checked, and rewritten from the
 measured tap arrivals, by flat timing with extracted parasitics at both
 corners.
 

@@ -13,6 +13,18 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["bus_wdata[15]", "bus_wdata[22]", "bus_wdata[23]", "bus_wdata[24]", "bus_wdata[25]", "bus_wdata[26]",
+         "bus_wdata[27]", "bus_wdata[28]", "bus_wdata[29]", "bus_wdata[30]", "bus_wdata[31]"]
+reason = "The bus is 32 bits wide, and no partition register has a field there: STRIP_CFG ends at bit 21 and leaves bit 15 free"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The partition has no reset bypass or clock mux of its own, since the top's reset synchronizer takes the bypass; the port is kept so that every partition has the same test ports as the top"
+
 # Modes
 # The flow times the functional SDC with scan_en and test_mode free; sign-off holds them low here.
 [[mode]]

@@ -18,5 +18,12 @@ set lengths [stitch_scan_chains $flops [bus_bits scan_in $::env(SCAN_CHAINS)] [b
   scan_en $band]
 puts "Scan: chain lengths $lengths"
 
+# Buffer the chain outputs
+# The last flop of a chain also drives its functional loads, so each scan_out gets a buffer of its own at the pin.
+foreach port [bus_bits scan_out $::env(SCAN_CHAINS)] {
+  buffer_output_port [[ord::get_db_block] findBTerm $port] sg13g2_buf_2
+}
+puts "Scan: buffered [llength [bus_bits scan_out $::env(SCAN_CHAINS)]] chain outputs"
+
 # Connect the supplies of buffers added by timing-driven placement
 global_connect

@@ -101,3 +101,25 @@ proc port_net {port} {
   }
   return $net
 }
+
+# Drive an output port from a buffer of its own next to the port, so that the port never loads logic directly.
+proc buffer_output_port {port cell} {
+  set block [ord::get_db_block]
+  set net [$port getNet]
+  set name "[string map {[ _ ] _} [$port getName]]buffer"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $port disconnect
+  $port connect $port_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $port_net
+
+  # Place it inside the core, level with the pin
+  set core [$block getCoreArea]
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
