@@ -13,7 +13,7 @@ proc report_corner_slack {stage corners} {
 }
 
 # Print the cell count, the standard-cell area and the share of it that hold repair added, and return that share in
-# percent. Hold repair names its buffers hold*.
+# percent. Hold repair names its buffers holdN, inside the hierarchy too.
 proc report_hold_buffers {stage} {
   set cells 0
   set cell_area 0.0
@@ -27,7 +27,7 @@ proc report_hold_buffers {stage} {
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     incr cells
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
       incr hold_cells
       set hold_area [expr {$hold_area + $area}]
     }
