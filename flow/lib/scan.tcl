@@ -32,7 +32,7 @@ proc order_slice {flops band_height} {
 
 # Split the flops into west-to-east slices of equal count, one chain each, and stitch every chain from its scan
 # input port to its scan output port. An output port's old driver, a tie cell in the RTL, is removed.
-proc stitch_scan_chains {flops scan_ins scan_outs scan_enable band_height} {
+proc stitch_scan_chains {flops scan_ins scan_outs scan_enable band_height {never_last {}}} {
   set block [ord::get_db_block]
   set chains [llength $scan_ins]
   set enable_net [port_net [$block findBTerm $scan_enable]]
@@ -44,7 +44,9 @@ proc stitch_scan_chains {flops scan_ins scan_outs scan_enable band_height} {
       lindex $entry 1
     }]
     set previous [port_net [$block findBTerm [lindex $scan_ins $chain]]]
-    foreach flop [order_slice $slice $band_height] {
+    set ordered [order_slice $slice $band_height]
+    set ordered [move_from_end $ordered $never_last]
+    foreach flop $ordered {
       [$flop findITerm SCE] connect $enable_net
       [$flop findITerm SCD] connect $previous
       set previous [output_net $flop Q]
@@ -53,6 +55,19 @@ proc stitch_scan_chains {flops scan_ins scan_outs scan_enable band_height} {
     lappend lengths [llength $slice]
   }
   return $lengths
+}
+
+# Move flops that must not end a chain, such as a synchronizer's first stage, back from the end of the order.
+proc move_from_end {ordered never_last} {
+  set last [expr {[llength $ordered] - 1}]
+  while {$last > 0 && [lsearch -exact $never_last [lindex $ordered $last]] >= 0} {
+    incr last -1
+  }
+  if {$last == [llength $ordered] - 1} {
+    return $ordered
+  }
+  set tail [lrange $ordered [expr {$last + 1}] end]
+  return [concat [lrange $ordered 0 [expr {$last - 1}]] $tail [list [lindex $ordered $last]]]
 }
 
 # The net on a flop's output, made if the output is open.
