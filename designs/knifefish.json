@@ -9,6 +9,7 @@
     "rtl/reset_sync.sv",
     "rtl/channel_aligner.sv",
     "rtl/cluster_cut.sv",
+    "rtl/prefix_and_level.sv",
     "rtl/histogram_engine.sv",
     "rtl/rate_counters.sv",
     "rtl/partition_registers.sv",
@@ -56,7 +57,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=histogram_same_bin",
+      "+test=access_rules",
+      "+test=latency_carry",
+      "+test=bridge_resets",
+      "+test=l1_latency",
+      "+test=fifo_backpressure",
+      "+test=reset_mid_event",
+      "+test=resets",
+      "+test=first_access",
+      "+test=calibration",
+      "+test=cluster_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -384,8 +384,9 @@ release gets ERROR and changes nothing.
 A strobe that comes 4 or more ``clk`` cycles after ``rst_n`` rises is
 accepted, and the first one is crossing 0 with its strips and its ``l1a``.
 The release takes 2 cycles through the synchronizer and one more through
-the partition reset register. An earlier strobe may be ignored, and it is not
-counted in ``BX_ERRORS``.
+the partition reset register. A strobe sampled at one of the first three
+``clk`` edges after ``rst_n`` rises is ignored, and it is not counted in
+``BX_ERRORS``.
 
 While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is OKAY and no
 transfer is accepted. A transfer whose address phase comes in the first

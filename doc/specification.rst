@@ -768,28 +768,32 @@ Run                          Covers
 1 ``workload``               Hits on every strip in every crossing with the cut off: 96 trigger
                              bits and 6 histogram updates per crossing, activity for power
 2 ``histogram_same_bin``     Same strip and phase in the last slot of one crossing and the
-                             first of the next (R1)
+                             first of the next, in every partition and half, counts past 256
+                             and 512, a clear after counting from the power-up contents (R1)
 3 ``access_rules``           Bin read and calibration start while running or clearing, run or
                              clear while calibrating, through the top, partition and broadcast
                              ranges, each refused with nothing changed (R4)
 4 ``latency_carry``          Carried hit at D = 0 and D = ``DELAY_DEPTH``-1, at most 12 + 3D
                              cycles (R5)
 5 ``bridge_resets``          Each reset asserted in each ``hclk`` and ``clk`` cycle of a
-                             transfer, response and register contents checked (R6)
-6 ``l1_latency``             Triggers at L = 4 and L = 500, right after reset, with mixed
-                             delays (R7, R8)
+                             transfer and of a partition write, response and register
+                             contents checked (R6)
+6 ``l1_latency``             Triggers at L = 4, 100 and 500, right after reset, with mixed
+                             delays, ``l1a`` held for a whole crossing and pulsed outside the
+                             strobe cycle (R7, R8, R15, R17)
 7 ``fifo_backpressure``      Eight triggers at L = 500 with ``daq_ready`` low for 1,000 cycles,
                              then a ninth: drop, count and flag (R9)
 8 ``reset_mid_event``        Main reset after five words of an event (R11)
 9 ``resets``                 Each reset alone and both together, in mid-traffic, at the minimum
                              length, from a random start state, with an access in the first
-                             cycle after release
+                             cycle after release, and strobes 1 to 4 cycles after release
 10 ``first_access``          AHB transfer in the first ``hclk`` cycle after ``hresetn``, with
                              ``hready`` driven apart from ``hreadyout``
 11 ``calibration``           Ties, wrap-around, no hits, and a calibrated narrow window with a
                              nonzero offset
 12 ``cluster_edges``         Cuts across partition edges and at strips 0 and 95, strobe errors,
-                             missing strobes, rate counters
+                             missing strobes, rate counters of all 96 strips, and bins and
+                             rates past 16,384 in a 16,400-crossing run
 ``histogram_engine``         Unit bench: counts near 2\ :sup:`31`, same-bin chains, same-bin
                              right after a clear (R2)
 ``sram_2p_512x32``           Assertion that the ports never meet on one word, in every run (R1)

@@ -1,0 +1,53 @@
+Knifefish-LBS runs
+==================
+
+Each row is one run of a level's flow from the commit named, on 8 threads for the partition and 4 for the top.
+Setup WNS and TNS are at the slow corner (slow_1p08V_125C) and hold WNS at the fast corner (fast_1p32V_m40C),
+both in the functional mode. Figures at the final stage are sign-off's (``signoff run``, extracted parasitics,
+5% OCV); earlier stages give the flow's own report. Area is the standard-cell area without fill and SRAMs.
+The layout pictures are made by ``make pictures`` (``scripts/layout_picture.py``) from each level's GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 10 10 10 10 8 12 10
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P0
+     - ``channel_partition``, before the calibration pipeline
+     - placed
+     - +0.056 ns
+     - 0
+     - -1.16 ns (before the tree)
+     - --
+     - --
+     - 334,500
+     - :doc:`histogram_loop`
+   * - P1
+     - ``channel_partition``, 0a66a43
+     - final, sign-off
+     - +0.015 ns
+     - 0
+     - +0.011 ns
+     - 0
+     - 0
+     - 414,119
+     - :doc:`partition_first_pass`
+   * - P2
+     - ``channel_partition``, 0c1e14c
+     - final, SIGNOFF PASS
+     - +0.153 ns
+     - 0
+     - +0.033 ns
+     - 0
+     - 0
+     - 412,337
+     - :doc:`partition_first_pass`

@@ -1,0 +1,17 @@
+name,figure,value
+channel_partition,bench_full_load_end_ns,32773
+channel_partition,bench_full_load_start_ns,22794
+channel_partition,bench_histogram_updates_per_crossing,6
+channel_partition,bench_trigger_strips_per_crossing,96
+channel_partition,cell_area_um2,412337
+channel_partition,core_area_um2,1.11216e+06
+channel_partition,die_area_um2,1.1449e+06
+channel_partition,excepted_endpoints,0
+channel_partition,exceptions,2
+channel_partition,hold_slack_ns,0.032858
+channel_partition,period_ns,8.316
+channel_partition,power_mw,13.7802
+channel_partition,setup_slack_ns,0.153445
+channel_partition,synth_cells,14261
+channel_partition,timed_endpoints,21960
+channel_partition,wire_length_um,966459
