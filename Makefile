@@ -136,7 +136,7 @@ pictures:
 CI_JOBS ?= 12
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-histogram test-function-partition test-function-top test-flow
+.PHONY: test test-model test-histogram test-xcheck test-function-partition test-function-top test-flow
 
 test-model:
 	python3 tests/test_model.py
@@ -156,11 +156,16 @@ test-function-top:
 
 test-flow:
 	$(MAKE) ci-partition
+	$(MAKE) scan-check-partition scan-check-fail SCAN_PARTITION_STAGE=3_3_place_gp
 	$(MAKE) top-check-floorplan top-check-floorplan-fails top-early
+
+test-xcheck:
+	$(MAKE) xcheck xcheck-fail
 
 test:
 	$(MAKE) test-model
 	$(MAKE) test-histogram
+	$(MAKE) test-xcheck
 	$(MAKE) test-function-partition
 	$(MAKE) test-function-top
 	$(MAKE) test-flow
