@@ -122,6 +122,44 @@ partition-clean:
 	rm -rf $(PARTITION_BUILD)/results $(PARTITION_BUILD)/logs $(PARTITION_BUILD)/reports $(PARTITION_BUILD)/objects \
 		$(PARTITION_CHECKS)
 
+# Sign-off of both levels from a clean checkout
+# Each level is built to GDS and judged by signoff, which records its figures in runs/signoff.csv; then the
+# project's own checks run. make -k carries on past a failed step, so that every miss is reported in one run.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-partition signoff-top signoff-own-checks handoff
+
+signoff:
+	$(MAKE) -k signoff-partition signoff-top signoff-own-checks
+
+signoff-partition: partition-views partition-clock-check
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(PARTITION)
+
+signoff-top: partition-views
+	$(MAKE) top-final
+	signoff run signoff/knifefish.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/knifefish
+
+signoff-own-checks: partition-views
+	$(MAKE) -k scan-check scan-check-fail xcheck xcheck-fail targets targets-fail
+
+# Hand-off views of both levels
+HANDOFF = build/handoff
+TOP_RESULTS = build/knifefish/results
+
+handoff: partition-views
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/knifefish.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/knifefish.v
+	cp build/signoff/knifefish/parasitics/slow_1p08V_125C.spef $(HANDOFF)/knifefish_slow.spef
+	cp build/signoff/knifefish/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/knifefish_fast.spef
+	cp constraints/knifefish_func.sdc constraints/knifefish_shift.sdc $(HANDOFF)/
+	TOP_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF)/knifefish.lef \
+		openroad -no_init -threads 2 -exit flow/knifefish/abstract.tcl
+	cp $(PARTITION_VIEWS)/$(PARTITION).gds $(PARTITION_VIEWS)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PARTITION).v \
+		$(PARTITION_VIEWS)/$(PARTITION).spef $(PARTITION_VIEWS)/$(PARTITION)_*.lib $(HANDOFF)/
+	cp constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_shift.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
+
 # Layout pictures for runs/, made by scripts/layout_picture.py from each level's GDS
 KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 PICTURE = klayout -zz -rd lyp=$(KIT_LAYER_PROPERTIES) -rd pixels=700 -r scripts/layout_picture.py
