@@ -24,3 +24,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
     puts "Floorplan: keep-out blocks [$layer getName]"
   }
 }
+
+# Swap the top's flops for scan flops, ahead of the power grid
+source [file join [file dirname [info script]] scan.tcl]
+replace_top_flops

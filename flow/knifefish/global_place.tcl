@@ -35,3 +35,7 @@ foreach entry $strip_buffers {
   odb::dbNet_destroy $buffered_net
 }
 puts "Global placement: [llength $strip_buffers] strip port buffers taken off"
+
+# Stitch the top's own chains by location, now that the flops are placed
+source [file join [file dirname [info script]] scan.tcl]
+stitch_top_chains

@@ -25,7 +25,7 @@ proc stitch_top_chains {} {
   set first_stages {}
   foreach clock {clk hclk} {
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
-      set inst [$block findInst [get_full_name $cell]]
+      set inst [sta::sta_to_db_inst $cell]
       if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
         continue
       }
