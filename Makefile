@@ -196,6 +196,7 @@ test-flow:
 	$(MAKE) ci-partition
 	$(MAKE) scan-check-partition scan-check-fail SCAN_PARTITION_STAGE=3_3_place_gp
 	$(MAKE) top-check-floorplan top-check-floorplan-fails top-early
+	$(MAKE) scan-check-top SCAN_PARTITION_STAGE=3_3_place_gp SCAN_TOP_STAGE=3_place
 
 test-xcheck:
 	$(MAKE) xcheck xcheck-fail

@@ -718,13 +718,19 @@ Scan
 Full scan uses muxed scan flip-flops.
 
 =========================  ======  ========================================
-Chains                     Count   Length
+Chains                     Count   Length as built
 =========================  ======  ========================================
-Per partition              4       about 780 (3,100 scan flip-flops / 4)
-Top, ``clk``               2       top ``clk`` flip-flops split in two
-Top, ``hclk``              1       every ``hclk`` flip-flop
+Per partition              4       897, 897, 897 and 894 (3,585 flip-flops)
+Top, ``clk``               2       1,357 each (2,714 flip-flops)
+Top, ``hclk``              1       110, every ``hclk`` flip-flop
 Total                      19
 =========================  ======  ========================================
+
+The first estimate was about 780 flip-flops a chain. At ``DELAY_DEPTH`` = 48
+the partition has 3,585 flip-flops, and the top's event FIFO and frame
+registers give it 2,714 on ``clk``, so the chains are longer than planned.
+The port count stays at 19. The longest chain shifts in 1,357 x 40 ns =
+54 us at 25 MHz.
 
 The partition chains pass to top ports directly, on ``scan_in`` and
 ``scan_out`` bits 4\ *p* to 4\ *p*\ +3 for partition *p*, with 16 and 17 the

@@ -18,7 +18,7 @@ facing the channel between them, the strips entering the outer (upper) edge. The
 ## Status
 
 The partition signs off (`SIGNOFF PASS`, run P2, commit 0c1e14c, figures in `runs/signoff.csv`). The top level
-does not yet: it is placed with its H-tree built, but not routed, and its own scan chains are not yet stitched.
+does not yet: it is placed with its scan chains stitched and its H-tree built, but not routed.
 The RTL is not frozen. Run numbers refer to `runs/README.rst`.
 
 | Target (slow corner, hold also fast) | Specification | Measured | Run |
@@ -46,8 +46,8 @@ Open items, each also in `signoff/pending` where sign-off reports it:
 
 - The top level has no routed database yet, so its sign-off, flat timing with extracted parasitics, the summed IR
   drop and the top's GDS are open.
-- The top's own scan chains (ports 16 to 18) are not stitched; the stitching script exists but the top flow does
-  not call it yet. `make scan-check-top` fails until it does.
+- The chains are longer than the plan's estimate of about 800 flops: 897 in each partition chain and 1,357 in
+  each top `clk` chain, because the flop counts are higher than estimated and the plan fixes 19 chains.
 - Figures marked estimated rest on the top's placement parasitics, not on extraction.
 
 ## Using the repository
