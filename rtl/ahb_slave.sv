@@ -31,6 +31,8 @@ module ahb_slave (
         SLAVE_ERROR
     } slave_state_t;
 
+    // Keep the state encoding, so that the netlist's registers match the RTL's by name
+    (* fsm_encoding = "none" *)
     slave_state_t state;
     slave_state_t next_state;
     logic         address_accept;

@@ -12,6 +12,9 @@ module trigger_output (
     output logic        trig_first
 );
 
+    // Keep the beat counter's binary encoding, so that synthesis does not recode it and the netlist's registers
+    // still match the RTL's by name
+    (* fsm_encoding = "none" *)
     logic [1:0] next_beat;
 
     // Hold the frame for beats 1 and 2 and the level-1 ring
