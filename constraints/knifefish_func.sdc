@@ -10,10 +10,10 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test controls
-# The flow leaves scan_en and test_mode free so that shift paths get hold repair. Sign-off holds test_mode low,
-# which takes the reset synchronizer bypass out of functional timing.
+# The flow leaves scan_en and test_mode free so that shift paths get hold repair. Sign-off holds both low, as the
+# partition's sign-off does, which takes the reset synchronizer bypass and the scan enables out of functional timing.
 if { [info exists ::env(SIGNOFF_MODE)] } {
-  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads
@@ -44,10 +44,8 @@ set_input_delay {*}$clk_outside -max 4.5 $crossing_inputs
 set_input_delay {*}$clk_outside -min 0.0 $crossing_inputs
 
 # Trigger
-# The trigger output registers are to be clocked from an early branch of the tree, about 2.9 ns at the slow corner. This
-# budget counts from the mean arrival, so their lead adds to the path's setup slack and takes the same from its hold
-# slack against the 0 ns minimum. The lead must stay within the 500 ps that sign-off allows port registers around
-# the mean.
+# The budget counts from the mean register arrival, and the output registers are clocked with the rest of the top's
+# logic, so they keep 3.87 ns from their own edge.
 set trigger_outputs [get_ports {trig_data[*] trig_valid trig_first}]
 set_output_delay {*}$clk_outside -max 4.2 $trigger_outputs
 set_output_delay {*}$clk_outside -min 0.0 $trigger_outputs
@@ -102,4 +100,13 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # synchronizer, which sign-off times, and sign-off never reads this, because it holds test_mode low.
 if { ![info exists ::env(SIGNOFF_MODE)] } {
   set_false_path -setup -from [get_ports rst_n]
+}
+
+# Scan enable in the flow
+# Each partition's views keep its scan enable tree, which fans out to every scan flip-flop and needs about 5.4 ns of
+# setup at the partition pin. scan_en changes only between shift and capture cycles of the 40 ns test clock, which the
+# shift constraints time, so the flow drops its setup checks at the main clock period and keeps its hold checks.
+# Sign-off never reads this, because it holds scan_en low.
+if { ![info exists ::env(SIGNOFF_MODE)] } {
+  set_false_path -setup -from [get_ports scan_en]
 }

@@ -33,6 +33,7 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 
 # Floorplan
 # The die is derived from the partition outline: two partitions and the edge margins across, with the channel
@@ -44,10 +45,10 @@ PARTITION_OUTLINE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART
 ifeq ($(PARTITION_OUTLINE),)
   $(error No partition outline in $(PARTITION_VIEWS)/channel_partition.lef: run make partition-abstract)
 endif
-DIE_WIDTH = $(shell echo "2 * $(word 1,$(PARTITION_OUTLINE)) + 2 * $(EDGE_MARGIN_UM) + $(PARTITION_CHANNEL_UM)" | bc)
-DIE_HEIGHT = $(shell echo "2 * $(word 2,$(PARTITION_OUTLINE)) + 2 * $(EDGE_MARGIN_UM) + $(SPINE_UM)" | bc)
+DIE_WIDTH := $(shell echo "2 * $(word 1,$(PARTITION_OUTLINE)) + 2 * $(EDGE_MARGIN_UM) + $(PARTITION_CHANNEL_UM)" | bc)
+DIE_HEIGHT := $(shell echo "2 * $(word 2,$(PARTITION_OUTLINE)) + 2 * $(EDGE_MARGIN_UM) + $(SPINE_UM)" | bc)
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA = 5 5 $(shell echo "$(DIE_WIDTH) - 5" | bc) $(shell echo "$(DIE_HEIGHT) - 5" | bc)
+export CORE_AREA := 5 5 $(shell echo "$(DIE_WIDTH) - 5" | bc) $(shell echo "$(DIE_HEIGHT) - 5" | bc)
 
 # Monitor keep-out, centred on the midline a quarter of the way in from the west edge
 export KEEPOUT_UM = 670 460
@@ -77,6 +78,11 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
+# Repair slew and capacitance with wide margins, here and at global routing. The first routed top read up to 1.8
+# times the global-route estimate of wire capacitance on nets that go round the SRAM block, and missed the slew limit
+# by 1.5 ns.
+export SLEW_MARGIN = 45
+export CAP_MARGIN = 25
 
 # Clock tree
 # The H-tree is built by script and the tree builder runs only below its centre, on the nets that htree.tcl names.
@@ -90,19 +96,28 @@ export HTREE_KEEPOUT_CLEARANCE_UM = 99.5
 export TOP_DELAY_BUFFER = sg13g2_buf_4
 export TOP_DELAY_STAGES = 4
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 250
+export CTS_BUF_DISTANCE = 150
 export CTS_SNAPSHOTS = 1
-export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_BUFFERS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
 export SRAM_READ_LEAD = 0.4
 export SRAM_CLOCK_STAGE_NS = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)
+# Repair to a margin at both corners, for the gap between the flow's estimate and the extracted layout
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# Hand a global route with a few overflowed edges on to the detailed router, which has the tracks to clear them.
+# A route with 2 of 811,275 edges over, next to the ring SRAM block, stopped the flow otherwise; detailed routing
+# must still end with no violation.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Final database
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
 
 # Fill
 # Decap cells break Metal1 spacing (M1.b) on this kit, so the rows take plain fill cells.

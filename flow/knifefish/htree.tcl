@@ -181,6 +181,9 @@ foreach name $trunk_nets {
   assign_ndr -ndr htree_double -net $name
 }
 
+# Tie the supplies of the new buffers, which global connection passes over once they are kept from edits
+global_connect
+
 # Keep timing repair off the tree
 set_dont_touch [get_cells [array names ::htree_buffers htree_*]]
 set_dont_touch [get_nets [concat $trunk_nets [lmap index {0 1 2 3} {string cat htree_tap_ $index _net}]]]

@@ -54,6 +54,46 @@ foreach span [list [list $south_y $spine_low] [list $north_y [expr {$north_y + $
     $channel_west $channel_east $low $high]
 }
 
+# Keep wires from running around the partitions
+# Left open, the margins between the partitions and the north and south die edges drew the edge strips between
+# partitions 2 and 3 round the south-east corner of the die, 3 mm where the spine takes 1.1 mm. Short walls on the
+# horizontal layers cross each margin between the strip pin groups and at the partition's ends, so that no wire runs
+# along a margin, while a strip input keeps the short jog that its port may need to reach its partition pin.
+set tech [ord::get_db_tech]
+set midline_dbu [expr {([$die yMin] + [$die yMax]) / 2}]
+set wall_half [ord::microns_to_dbu 0.5]
+set wall_count 0
+foreach entry $partitions {
+  set inst [lindex $entry 1]
+  set box [$inst getBBox]
+  if { [$box yMin] > $midline_dbu } {
+    lassign [list [$box yMax] [$die yMax]] wall_low wall_high
+  } else {
+    lassign [list [$die yMin] [$box yMin]] wall_low wall_high
+  }
+  set pin_xs {}
+  foreach iterm [$inst getITerms] {
+    if { [string match strip_* [[$iterm getMTerm] getName]] } {
+      lappend pin_xs [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    }
+  }
+  set pin_xs [lsort -integer $pin_xs]
+  set wall_xs [list [expr {[$box xMin] + 2 * $wall_half}] [expr {[$box xMax] - 2 * $wall_half}]]
+  foreach left [lrange $pin_xs 0 end-1] right [lrange $pin_xs 1 end] {
+    if { $right - $left > [ord::microns_to_dbu 10.0] } {
+      lappend wall_xs [expr {($left + $right) / 2}]
+    }
+  }
+  foreach wall_x $wall_xs {
+    foreach layer_name {Metal3 Metal5} {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] [expr {$wall_x - $wall_half}] $wall_low \
+        [expr {$wall_x + $wall_half}] $wall_high
+    }
+    incr wall_count
+  }
+}
+puts "Macro placement: $wall_count routing walls across the margins at the north and south die edges"
+
 # Place the SRAMs as a 2 x 2 block in the spine, pins facing a middle channel
 # The macros have every signal pin on the bottom edge, so the north row stays R0 and the south row is mirrored.
 # The block starts 20 um east of the east partitions' west edge and ends at the east strip. Corners snap to the

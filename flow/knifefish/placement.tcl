@@ -1,5 +1,7 @@
 # Placement settings
 
+source $::env(FLOW_LIBRARY)/query.tcl
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
@@ -76,3 +78,53 @@ foreach port [$block getBTerms] {
   lappend output_registers $register
 }
 puts "Placement: [llength $output_registers] trigger and DAQ output registers placed next to their ports"
+
+# Place the clk registers that talk to the hclk side in a block of rows at the keep-out's east edge
+# These are the clk side of the AHB bridge and the main reset synchronizer with its output register. Left free,
+# placement pulls them west to the hclk side, about 1.5 mm from the root of the top's clock tree, where they arrive
+# about 0.25 ns after every other top register. They are fixed like the output registers.
+set die_height [ord::dbu_to_microns [$die yMax]]
+set midline [expr {$die_height / 2.0}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [ord::dbu_to_microns [$box yMin]] < $midline && [ord::dbu_to_microns [$box yMax]] > $midline } {
+    set keepout_east [ord::dbu_to_microns [$box xMax]]
+  }
+}
+set crossing_registers {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if { [[$inst getMaster] isSequential] && ([string match u_ahb_bridge/* $name] || [string match u_main_reset_sync/* $name]
+       || [string match main_reset_q* $name]) } {
+    lappend crossing_registers $inst
+  }
+}
+set block_west [expr {ceil(($keepout_east + 5.0) / $site_width) * $site_width}]
+set block_width 120.0
+set crossing_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y [ord::dbu_to_microns [$box yMin]]
+  if { [ord::dbu_to_microns [$box xMin]] <= $block_west && [ord::dbu_to_microns [$box xMax]] >= $block_west + $block_width
+       && $row_y >= $midline } {
+    lappend crossing_rows [list $row_y $row]
+  }
+}
+set crossing_rows [lsort -real -index 0 $crossing_rows]
+set row_index 0
+set used 0.0
+foreach inst [lsort -command compare_instance_names $crossing_registers] {
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  if { $used + $width > $block_width } {
+    incr row_index
+    set used 0.0
+  }
+  lassign [lindex $crossing_rows $row_index] row_y row
+  $inst setOrient [$row getOrient]
+  $inst setLocation [ord::microns_to_dbu [expr {$block_west + $used}]] [ord::microns_to_dbu $row_y]
+  $inst setPlacementStatus FIRM
+  set used [expr {$used + $width + $site_width}]
+}
+puts [format "Placement: %d clk registers of the bridge and the main reset in %d rows from (%.2f, %.2f)" [llength $crossing_registers] \
+  [expr {$row_index + 1}] $block_west [lindex $crossing_rows 0 0]]

@@ -118,61 +118,76 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Clock each ring SRAM ahead of its logic
-# The SRAM gets a buffer of its own, fed from the point of the line, or of one path down the register tree, that
-# brings it nearest to SRAM_READ_LEAD ahead of the top registers' mean.
+# The SRAM gets a buffer of its own, fed from the point of the line or the register tree that brings it nearest to
+# SRAM_READ_LEAD ahead of the top registers' mean.
 set top_mean [mean_arrival $register_pins]
 set sram_target [expr {$top_mean - $::env(SRAM_READ_LEAD)}]
 set sources [list $centre_net]
 foreach inst [delay_line] {
   lappend sources [[$inst findITerm X] getNet]
 }
-set net [lindex $sources end]
-while { 1 } {
-  set next ""
+set pending [list [lindex $sources end]]
+while { [llength $pending] } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE" && [$inst findITerm X] ne "NULL"
-         && ($next eq "" || [string match *regs* [$inst getName]]) } {
-      set next $inst
+    if { ![$iterm isInputSignal] || [[$inst getMaster] getType] ne "CORE" || [$inst findITerm X] eq "NULL" } {
+      continue
+    }
+    # Dummy loads that balance the tree have no output net
+    set tree_net [[$inst findITerm X] getNet]
+    if { $tree_net ne "NULL" } {
+      lappend sources $tree_net
+      lappend pending $tree_net
     }
   }
-  if { $next eq "" } {
-    break
-  }
-  set net [[$next findITerm X] getNet]
-  lappend sources $net
 }
 foreach sram $srams {
   set pin [get_pins [$sram getName]/A_CLK]
   set buffer_name [string map {/ _ . _ \\ {} [ _ ] _} [$sram getName]]_clock
   set box [[$sram findITerm A_CLK] getBBox]
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pin -buffer_name $buffer_name \
+  insert_buffer -buffer_cell [lindex $::env(SRAM_CLOCK_BUFFERS) 0] -load_pins $pin -buffer_name $buffer_name \
     -net_name ${buffer_name}_net -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  set buffer_input [[[[[$sram findITerm A_CLK] getNet] getFirstOutput] getInst] findITerm A]
-  # Try the three sources whose own arrival lies closest under the target, less the buffer's typical delay
+  set buffer [[[[$sram findITerm A_CLK] getNet] getFirstOutput] getInst]
+  set buffer_input [$buffer findITerm A]
+  # Try the six sources whose own arrival lies closest under the target, less the buffer's typical delay, with each
+  # buffer size. Distance counts 0.3 ps a micron, so that a near source wins a tie. A source that already drives the
+  # fanout limit of 8 is passed over.
   set ranked [lsort -real -index 0 [lmap source $sources {
     set driver [$source getFirstOutput]
+    if { [llength [$source getITerms]] > 8 } {
+      continue
+    }
     set time [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
-    list [expr {abs($sram_target - $::env(SRAM_CLOCK_STAGE_NS) - $time)}] $source
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - [$box xMin]) + abs($driver_y - [$box yMin])}]]
+    list [expr {abs($sram_target - $::env(SRAM_CLOCK_STAGE_NS) - $time) + 0.0003 * $distance}] $source
   }]]
   set best ""
-  foreach entry [lrange $ranked 0 2] {
+  foreach entry [lrange $ranked 0 5] {
     set source [lindex $entry 1]
     $buffer_input disconnect
     $buffer_input connect $source
-    estimate_parasitics -placement
-    set time [arrival $pin slow]
-    if { $best eq "" || abs($time - $sram_target) < abs([lindex $best 0] - $sram_target) } {
-      set best [list $time $source]
+    foreach cell $::env(SRAM_CLOCK_BUFFERS) {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set time [arrival $pin slow]
+      if { $best eq "" || abs($time - $sram_target) < abs([lindex $best 0] - $sram_target) } {
+        set best [list $time $source $cell]
+      }
     }
   }
+  lassign $best time source cell
   $buffer_input disconnect
-  $buffer_input connect [lindex $best 1]
+  $buffer_input connect $source
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
   estimate_parasitics -placement
-  puts [format "Clocks: %s from %s at %.3f ns, %.3f ns ahead of the top registers" [$sram getName] \
-    [[lindex $best 1] getName] [lindex $best 0] [expr {$top_mean - [lindex $best 0]}]]
+  puts [format "Clocks: %s from %s through %s at %.3f ns, %.3f ns ahead of the top registers" [$sram getName] \
+    [$source getName] $cell $time [expr {$top_mean - $time}]]
 }
 $centre_net setDoNotTouch 1
+global_connect
 set_dont_touch [get_cells top_delay_*]
 estimate_parasitics -placement
 
@@ -205,3 +220,6 @@ report_checks -scenes fast -path_delay min -group_path_count 5 -format end
 
 # Connect the supplies of the new buffers
 global_connect
+
+# Tie the H-tree buffers' supplies, which global_connect leaves open because they are kept from edits
+connect_supply_pins

@@ -3,13 +3,23 @@
 source $::env(FLOW_LIBRARY)/query.tcl
 
 # Reserve capacity by layer
+# Metal3 keeps 0.4 of its tracks free, not 0.5, because the wires between the west partitions and the east strip
+# overflowed it at the SRAM block's west corners and at the east end of its middle channel.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
-# Keep the clock trunk and the tree's upper levels on Metal5 and TopMetal1
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-$::env(MAX_ROUTING_LAYER)
-puts "Global route: signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), clock trunk on Metal5 and up"
+# Route every net on the signal layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+puts "Global route: signals and clocks on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+
+# Route the clock trunk and the clock nets across the SRAMs alone, in a session of its own
+# global_route.tcl lays these routes in once the rest is routed.
+set ::env(CLOCK_SEGMENTS) $::env(RESULTS_DIR)/5_1_clock_routes.segments
+exec openroad -exit -no_init -threads 1 [file join [file dirname [info script]] clock_route.tcl] \
+  >& $::env(LOG_DIR)/5_1_clock_routes.log
+puts "Global route: clock routes in $::env(CLOCK_SEGMENTS)"
 
 # Put an antenna diode beside each partition input and each top gate that a partition drives
 # The partition abstract carries no antenna figures, so the router's check cannot see the gates behind a partition
@@ -36,7 +46,8 @@ foreach partition [instances_of_master channel_partition] {
     [ord::dbu_to_microns [$box yMax]] + 4.0}]
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+    # The clock tap nets are kept from edits, and run only the few microns from a tap buffer to its pin
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net isDoNotTouch] } {
       continue
     }
     set pin_box [$iterm getBBox]

@@ -27,7 +27,7 @@ TOP_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG
   PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
 
 .PHONY: partition-abstract top-synth top-floorplan top-place top-check-floorplan top-check-floorplan-fails top-early \
-  top-clean
+  top-clean top-cts top-global-route top-route top-final top-signoff
 
 # Port-only partition netlist, for a view before the partition has a database
 $(ABSTRACT_NETLIST): $(wildcard rtl/channel_partition.sv)
@@ -82,6 +82,32 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_FLOW) place
 	@echo "top-place: database in $(TOP_BUILD)/results/3_place.odb"
+
+# H-tree, the trees below it, and repair at both corners
+top-cts: top-place
+	$(TOP_FLOW) cts
+	@echo "top-cts: database in $(TOP_BUILD)/results/4_cts.odb"
+
+top-global-route: top-cts
+	$(TOP_FLOW) grt
+	@echo "top-global-route: database in $(TOP_BUILD)/results/5_1_grt.odb"
+
+# Detailed route and fill
+top-route: top-global-route
+	$(TOP_FLOW) route
+	@echo "top-route: database in $(TOP_BUILD)/results/5_route.odb"
+
+# Final database, parasitics and layout
+top-final: top-route
+	$(TOP_FLOW) finish
+	@echo "top-final: layout in $(TOP_BUILD)/results/6_final.gds"
+
+# Rerun one stage from the database that the stage before it saved, for example make top-do-cts
+top-do-%:
+	$(TOP_FLOW) do-$*
+
+top-signoff: top-final
+	signoff run signoff/knifefish.toml -j $(TOP_THREADS) --out build/signoff/knifefish -D partition_views=$(TOP_PARTITION_VIEWS)
 
 # Check the placed top against the floorplan settings
 top-check-floorplan: top-place

@@ -16,6 +16,28 @@ proc replace_top_flops {} {
   puts "Scan: $count top flops replaced by scan flops"
 }
 
+# Put a buffer between an input port and every load on its net, inside the core level with the pin
+proc buffer_input_port {port cell} {
+  set block [ord::get_db_block]
+  set net [$port getNet]
+  set name "[string map {[ _ ] _} [$port getName]]buffer"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set load_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $load_net
+  set core [$block getCoreArea]
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # Stitch two clk chains on scan ports 16 and 17 and one hclk chain on port 18
 # Chains 0 to 15 belong to the partitions. Each chain holds flops of one clock only, and none ends on a
 # synchronizer's first stage, whose output may be metastable in capture.
@@ -45,9 +67,13 @@ proc stitch_top_chains {} {
     $first_stages]
   puts "Scan: clk chain lengths $clk_lengths, hclk chain length $hclk_lengths"
 
-  # Buffer the chain outputs, whose last flops also drive functional loads
+  # Buffer the chain ends at their ports, since the stitching joins them straight to flops
+  # The chain outputs' last flops also drive functional loads.
   foreach port {scan_out[16] scan_out[17] scan_out[18]} {
     buffer_output_port [$block findBTerm $port] sg13g2_buf_2
+  }
+  foreach port {scan_in[16] scan_in[17] scan_in[18]} {
+    buffer_input_port [$block findBTerm $port] sg13g2_buf_2
   }
   global_connect
 }

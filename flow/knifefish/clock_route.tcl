@@ -1,0 +1,62 @@
+# Clock routes alone
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+set block [ord::get_db_block]
+
+# Take the H-tree trunk
+set clock_nets {}
+foreach net [$block getNets] {
+  if { [string match htree_*_net [$net getName]] && ![string match htree_tap_* [$net getName]] } {
+    lappend clock_nets [$net getName]
+  }
+}
+set trunk_count [llength $clock_nets]
+
+# Take the clock nets with pins on both sides of an SRAM
+# The SRAMs block Metal1 to Metal4, so these nets can cross them only on TopMetal1. Routed with the signals, they
+# went around the SRAM block instead, and some registers behind a clock gate arrived 0.7 ns late.
+set srams {}
+foreach inst [$block getInsts] {
+  if { [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    lappend srams [$inst getBBox]
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net getName] in $clock_nets } {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach sram $srams {
+    set below 0
+    set above 0
+    set beside 0
+    foreach pin $pins {
+      if { [$pin yMax] <= [$sram yMin] } {
+        set below 1
+      } elseif { [$pin yMin] >= [$sram yMax] } {
+        set above 1
+      }
+      if { [$pin xMax] > [$sram xMin] && [$pin xMin] < [$sram xMax] } {
+        set beside 1
+      }
+    }
+    if { $below && $above && $beside } {
+      lappend clock_nets [$net getName]
+      break
+    }
+  }
+}
+
+# Route them alone on Metal5 and TopMetal1
+# On the lower layers too, the router took even a leaf net of eight registers round the SRAM block.
+set_routing_layers -signal Metal5-$::env(MAX_ROUTING_LAYER)
+pin_access
+set_nets_to_route $clock_nets
+global_route
+write_global_route_segments $::env(CLOCK_SEGMENTS)
+puts "Clock routes: $trunk_count trunk nets and [expr {[llength $clock_nets] - $trunk_count}] nets across the SRAMs\
+  in $::env(CLOCK_SEGMENTS)"
