@@ -54,8 +54,8 @@ DAQ receiver must be clocked from a tree balanced to that mean arrival.
 Power
 -----
 
-The top's supply pins are its TopMetal2 straps (``VDD``, ``VSS``). Feed them
-from both the west and the east die edges. A strap wider than 5 um must keep
+The top's supply pins are its TopMetal2 straps (``VDD``, ``VSS``), which run
+east to west. Feed them at both ends, on the west and the east die edges. A strap wider than 5 um must keep
 5 um from any TopMetal2 line that runs beside it for more than 50 um, so
 leave that space to your own TopMetal2 wiring. The SRAM array supply
 (``VDDARRAY!``) is tied to ``VDD`` inside the block. Static IR drop is
@@ -66,9 +66,10 @@ Keep-out
 --------
 
 The 670 x 460 um area at x 215 to 885, y 1,170 to 1,630 of the top is kept
-free of cells and signal wires for the dose and process monitor. The top's
-TopMetal2 supply straps cross it. Place the monitor and its wiring inside it
-and route its signals to the west edge only.
+free of cells and wires on every routing layer for the dose and process
+monitor. The TopMetal2 supply straps at its height start at its east edge,
+so they are fed from the east die edge only. Place the monitor and its
+wiring inside it, and route its signals to the west edge only.
 
 Resets and scan
 ---------------

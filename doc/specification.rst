@@ -57,7 +57,8 @@ Instances         ``u_partition0`` to      ``u_partition``\ *p* serves strips 24
                   ``u_partition3``         24\ *p*\ +23
 Main clock        ``clk``                  8.316 ns, the only clock inside a partition
 AHB clock         ``hclk``                 20 ns, asynchronous to ``clk``, top only
-Functional mode   ``func``                 Both clocks at their own period
+Functional mode   ``func``                 Both clocks at their own period, ``scan_en`` = 0,
+                                           ``test_mode`` = 0
 Shift mode        ``shift``                ``scan_en`` = 1, ``test_mode`` = 1, both clocks at
                                            40 ns (25 MHz)
 Main reset        ``rst_n``                Active low, asserted asynchronously, released
@@ -482,6 +483,14 @@ their hold with buffers.
 ``hclk`` has its own tree from the west port to the AHB slave and the
 ``hclk`` side of the bridge, in the spine west of the keep-out.
 
+The H-tree trunk, and every top clock net with pins on both sides of an SRAM
+row, are routed on Metal5 and TopMetal1 ahead of the other nets, and those
+routes are kept. The other clock nets take the signal layers. The flow
+scales the platform's wire capacitance at the top by 1.8 at the slow corner
+and 1.4 at the fast corner, because the top's long nets round the SRAM block
+extract at about 1.6 times the estimate, and repairs made on the estimate
+alone missed setup by 2.27 ns.
+
 Timing budgets
 --------------
 
@@ -663,7 +672,14 @@ The AHB slave and the ``hclk`` domain sit in the spine west of the keep-out.
 The register bus and the calibration engine sit between the keep-out and the
 SRAM block, under the west pin zones. The level-1 ring logic sits in the
 SRAM block's middle channel, and the trigger and DAQ output registers sit in
-the east strip next to their ports.
+the east strip next to their ports. The ``clk`` side of the AHB bridge and
+the main reset synchronizer are placed just east of the keep-out, next to the
+register bus. West of it they arrived 0.25 ns after the top's other registers.
+
+The north and south die margins, 10 um wide, carry only the strips into
+their partitions. Short routing blockages on Metal3 and Metal5 between the
+strip pin groups stop any other net from running along a margin, which the
+router had used to take edge strips round a partition.
 
 Pin zones
 ~~~~~~~~~

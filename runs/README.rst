@@ -51,3 +51,23 @@ The layout pictures are made by ``make pictures`` (``scripts/layout_picture.py``
      - 0
      - 412,337
      - :doc:`partition_first_pass`
+   * - T1
+     - ``knifefish``, 0c1e14c RTL, flow before f763fe2
+     - final, sign-off FAIL
+     - -2.267 ns
+     - -10.08 ns
+     - +0.007 ns
+     - 0
+     - 0
+     - 328,640
+     - :doc:`top_first_pass`
+   * - T2
+     - ``knifefish``, RTL before e9c083f, flow f763fe2
+     - final, T2_VERDICT
+     - T2_SETUP
+     - T2_TNS
+     - T2_HOLD
+     - 0
+     - T2_DRC
+     - T2_AREA
+     - :doc:`top_first_pass`

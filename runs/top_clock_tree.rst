@@ -59,7 +59,7 @@ for ``rst_n``.
 Result
 ------
 
-With the partition views of 13:15 (insertion 0.862 to 1.565 ns at the slow corner) and the top's scan flip-flops:
+With the partition views of run P2 (insertion 0.862 to 1.565 ns at the slow corner) and the top's scan flip-flops:
 
 ==========================================  ==================  ==================  ============
 Figure                                      First pass          Now                 Target

@@ -111,10 +111,6 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-# Hand a global route with a few overflowed edges on to the detailed router, which has the tracks to clear them.
-# A route with 2 of 811,275 edges over, next to the ring SRAM block, stopped the flow otherwise; detailed routing
-# must still end with no violation.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Final database
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

@@ -10,45 +10,48 @@ It is built in IHP SG13G2 at 120.24 MHz, three main-clock cycles per bunch cross
 (`channel_partition`, 24 strips, two two-port SRAMs) hardened once and placed four times, plus the top level
 (`knifefish`) with four single-port SRAMs in a horizontal spine.
 
-![Routed channel partition, run P2](runs/channel_partition_routed.png)
+![Routed top level, run T2](runs/knifefish_routed.png)
 
-The routed channel partition (run P2): the two histogram SRAMs in the inner west corner with their pin rows
-facing the channel between them, the strips entering the outer (upper) edge. The top level is not routed yet.
+The routed top level (run T2): the four partitions, the south pair mirrored, each with its two histogram SRAMs
+at its inner west corner; the spine with the monitor keep-out (white) in the west and the four level-1 ring
+SRAMs in the east. The routed partition alone is in `runs/channel_partition_routed.png`.
 
 ## Status
 
-The partition signs off (`SIGNOFF PASS`, run P2, commit 0c1e14c, figures in `runs/signoff.csv`). The top level
-does not yet: it is placed with its scan chains stitched and its H-tree built, but not routed.
-The RTL is not frozen. Run numbers refer to `runs/README.rst`.
+The partition signs off: `SIGNOFF PASS` in run P2 at commit 0c1e14c, and again on the same layout with the
+frozen RTL of commit e9c083f. The top level is routed to GDS (run T2) and is **not signed off**: `signoff run`
+ends SIGNOFF_TOP_VERDICT, with the misses listed in `signoff/pending`. Flat timing of both levels with extracted
+parasitics closes in both modes at both corners. Run numbers refer to `runs/README.rst`, and the sign-off
+figures are in `runs/signoff.csv`.
+
+**RTL freeze.** The RTL is frozen at commit e9c083f. The partition outline is 1,070 x 1,070 um (1,144,900 um2)
+and the die 2,200 x 2,800 um (6,160,000 um2), as built in runs P2 and T2.
 
 | Target (slow corner, hold also fast) | Specification | Measured | Run |
 |---|---|---|---|
-| Trigger strips per crossing | 96 | 96 | bench `workload`, both levels, commit ac3403b |
-| Histogram updates per crossing, per partition | 6 | 6 | bench `workload`, both levels, commit ac3403b |
-| Partition setup, 120.24 MHz, func and shift | slack at least 0 | +0.153 ns | P2 sign-off |
-| Partition hold, fast corner | slack at least 0 | +0.033 ns | P2 sign-off |
-| Top and flat setup and hold | slack at least 0 | open: top not routed | -- |
+| Trigger strips per crossing | 96 | 96 | bench `workload`, both levels |
+| Histogram updates per crossing, per partition | 6 | 6 | bench `workload`, both levels |
+| Partition setup and hold, func and shift, 120.24 MHz | slack at least 0 | +0.153 ns setup, +0.033 ns hold | P2 sign-off |
+| Top setup and hold, func and shift | slack at least 0 | TOP_SLACK | T2 sign-off |
+| Flat setup and hold, both levels, func and shift | slack at least 0 | +0.095 ns setup, +0.007 ns hold | T2 with P2, `make flat-timing` |
+| Insertion delay to any flop or SRAM | at most 5.1 ns | 2.83 ns | T2 with P2, `make flat-timing` |
+| Skew over all sinks of both levels | within 0.8 ns | 0.75 ns | T2 with P2, `make flat-timing` |
+| Tap arrivals | within 100 ps | 4 ps at both corners | T2, `make target-clock-taps` |
 | Partition utilization | 52% | 50.85% | P2, `make target-utilization` |
-| Channels between partitions | at most 40 um | 40 um | top placement, `make target-channels` |
-| Insertion delay to any flop or SRAM | at most 5.1 ns | 3.20 ns, estimated | P1 with the top's clock tree, placement parasitics, `make flat-timing` |
-| Skew over all sinks | within 0.8 ns | 0.78 ns, estimated | as above |
-| Tap arrivals | within 100 ps | 4 ps, estimated | top clock tree, `make target-clock-taps` |
-| Hold buffers | under 8% of cell area | partition 6.59%, top 1.62% (clock tree stage) | P2, `make target-hold-buffers` |
-| Static IR drop, both levels together | within 3% per rail | partition 0.065%, top open | P2 sign-off |
-| TopMetal2 spacing beside wide lines | 5 um | 0 places under (top power grid) | top placement, `make target-topmetal2` |
-| Partition DRC, LVS, antennas | clean | clean | P2 sign-off |
+| Channels between partitions | at most 40 um | 40 um | T2, `make target-channels` |
+| Hold buffers | under 8% of cell area | partition 6.59%, top 1.58% | P2 and T2, `make target-hold-buffers` |
+| Static IR drop, both levels together | within 3% per rail | TOP_IR | P2 and T2 sign-off, `make target-ir-drop` |
+| TopMetal2 spacing beside wide lines | 5 um | no place under | T2, `make target-topmetal2` |
+| DRC, LVS, antennas | clean | partition clean; top TOP_DRC | P2 and T2 sign-off |
 | Partition cells | about 16,000 | 13,350 logic cells, 19,468 placed | P2 sign-off |
-| Top cells | about 10,000 | 12,648 at synthesis | earlier top synthesis |
+| Top cells | about 10,000 | TOP_CELLS | T2 sign-off |
+| All levels | about 74,000 cells | TOP_ALL | T2 sign-off |
 | Mutants killed | 85% | top 29 of 30, partition 26 of 30 | commit ac3403b |
 | Line and branch coverage | 90% | top 99.4% and 97.6%, partition 99.0% and 97.8% | commit ac3403b |
 
-Open items, each also in `signoff/pending` where sign-off reports it:
+Open items (each stands in `signoff/pending` with its figure):
 
-- The top level has no routed database yet, so its sign-off, flat timing with extracted parasitics, the summed IR
-  drop and the top's GDS are open.
-- The chains are longer than the plan's estimate of about 800 flops: 897 in each partition chain and 1,357 in
-  each top `clk` chain, because the flop counts are higher than estimated and the plan fixes 19 chains.
-- Figures marked estimated rest on the top's placement parasitics, not on extraction.
+PENDING_LIST
 
 ## Using the repository
 
