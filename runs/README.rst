@@ -5,7 +5,9 @@ Each row is one run of a level's flow from the commit named, on 8 threads for th
 Setup WNS and TNS are at the slow corner (slow_1p08V_125C) and hold WNS at the fast corner (fast_1p32V_m40C),
 both in the functional mode. Figures at the final stage are sign-off's (``signoff run``, extracted parasitics,
 5% OCV); earlier stages give the flow's own report. Area is the standard-cell area without fill and SRAMs.
-The layout pictures are made by ``make pictures`` (``scripts/layout_picture.py``) from each level's GDS.
+The routed layout pictures are made by ``make pictures`` (``scripts/layout_picture.py``) from each level's GDS.
+The placed top (``knifefish_placed.png``) was drawn by the same script from a GDS streamed from the DEF of run
+T2's placement with the flow's ``def2stream``.
 
 .. list-table::
    :header-rows: 1
@@ -63,11 +65,11 @@ The layout pictures are made by ``make pictures`` (``scripts/layout_picture.py``
      - :doc:`top_first_pass`
    * - T2
      - ``knifefish``, RTL before e9c083f, flow f763fe2
-     - final, T2_VERDICT
-     - T2_SETUP
-     - T2_TNS
-     - T2_HOLD
+     - final, sign-off FAIL (rtl, electrical)
+     - +0.095 ns
      - 0
-     - T2_DRC
-     - T2_AREA
-     - :doc:`top_first_pass`
+     - +0.007 ns
+     - 0
+     - 0
+     - 345,273
+     - :doc:`top_route_closure`

@@ -15,3 +15,20 @@ channel_partition,setup_slack_ns,0.153445
 channel_partition,synth_cells,14261
 channel_partition,timed_endpoints,21960
 channel_partition,wire_length_um,966459
+knifefish,bench_full_load_end_ns,32773
+knifefish,bench_full_load_start_ns,22794
+knifefish,bench_histogram_updates_per_crossing,6
+knifefish,bench_trigger_strips_per_crossing,96
+knifefish,cell_area_um2,345273
+knifefish,core_area_um2,6.09903e+06
+knifefish,die_area_um2,6.16e+06
+knifefish,excepted_endpoints,344
+knifefish,exceptions,11
+knifefish,hold_slack_ns,0.006576
+knifefish,max_delays_ns,8
+knifefish,period_ns,8.316
+knifefish,power_mw,71.6313
+knifefish,setup_slack_ns,0.095471
+knifefish,synth_cells,11896
+knifefish,timed_endpoints,15734
+knifefish,wire_length_um,1.49467e+06

@@ -57,3 +57,10 @@ Power, workload, typical           71.3 mW
 Flat timing of T1 found the same setup path (-2.267 ns) and no other miss; hold at the fast corner was
 +0.007 ns, the latest clock sink 2.843 ns (limit 5.1 ns), and the skew over every flop and SRAM clock pin of
 both levels 0.837 ns, over the 0.8 ns target.
+
+The passes that followed, up to run T2, are in :doc:`top_route_closure`. The full sign-off of T2 gave::
+
+  SIGNOFF FAIL knifefish (not signed off): 28 passed; failed: rtl, electrical; not applicable: frozen, rebuilt, faults, record
+
+with DRC clean (0), LVS clean, static drop 0.162% at the top fed from the strap ends, and ``rtl`` still failing
+because T2's netlist was synthesized before the encoding fix. Its figures are in ``runs/signoff.csv``.
