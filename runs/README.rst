@@ -6,8 +6,8 @@ Setup WNS and TNS are at the slow corner (slow_1p08V_125C) and hold WNS at the f
 both in the functional mode. Figures at the final stage are sign-off's (``signoff run``, extracted parasitics,
 5% OCV); earlier stages give the flow's own report. Area is the standard-cell area without fill and SRAMs.
 The routed layout pictures are made by ``make pictures`` (``scripts/layout_picture.py``) from each level's GDS.
-The placed top (``knifefish_placed.png``) was drawn by the same script from a GDS streamed from the DEF of run
-T2's placement with the flow's ``def2stream``.
+The placed top (``knifefish_placed.png``) was made from a GDS streamed from the DEF of run T2's placement with
+the flow's ``def2stream``, outside ``make pictures``.
 
 .. list-table::
    :header-rows: 1
