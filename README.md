@@ -21,8 +21,8 @@ SRAMs in the east. The routed partition alone is in `runs/channel_partition_rout
 The partition signs off: `SIGNOFF PASS` in run P2 at commit 0c1e14c, and again on the same layout with the
 frozen RTL of commit e9c083f. The top level is routed to GDS (run T2) and is **not signed off**: `signoff run`
 ended SIGNOFF FAIL on 28 passed checks and 2 failed ones, `rtl` and `electrical`. That run started before
-the pending list was written; every item it failed now stands in `signoff/pending`. Flat timing of both levels with extracted
-parasitics closes in both modes at both corners. Run numbers refer to `runs/README.rst`, and the sign-off
+the pending list was written; every item it failed now stands in `signoff/pending`. Flat timing of both
+levels with extracted parasitics closes in both modes at both corners. Run numbers refer to `runs/README.rst`, and the sign-off
 figures are in `runs/signoff.csv`.
 
 **RTL freeze.** The RTL is frozen at commit e9c083f. The partition outline is 1,070 x 1,070 um (1,144,900 um2)
@@ -60,8 +60,10 @@ Open items (each stands in `signoff/pending` with its figure):
   rebuilt from the frozen RTL.
 - `top_rebuild`: that rebuild stops at global routing with 2 of 811,275 edges over capacity next to the ring SRAM
   block, so `make signoff` from a clean checkout does not yet reproduce T2.
-- The chains are longer than the plan's estimate of about 800 flops: 897 in each partition chain and 1,357 in
-  each top `clk` chain, because the flop counts are higher than estimated and the plan fixes 19 chains.
+
+Not a miss of any check, but short of the plan: the chains are longer than its estimate of about 800 flops, 897 in
+each partition chain and 1,357 in each top `clk` chain, because the flop counts are higher than estimated and the
+plan fixes 19 chains.
 
 ## Using the repository
 
