@@ -144,7 +144,7 @@ signoff-own-checks: partition-views
 
 # Hand-off views of both levels
 HANDOFF = build/handoff
-TOP_RESULTS = build/knifefish/results
+TOP_RESULTS = build/knifefish/eco/results
 
 handoff: partition-views
 	mkdir -p $(HANDOFF)
@@ -167,7 +167,7 @@ PICTURE = klayout -zz -rd lyp=$(KIT_LAYER_PROPERTIES) -rd pixels=700 -r scripts/
 .PHONY: pictures
 pictures:
 	$(PICTURE) -rd gds=$(PARTITION_RESULTS)/6_final.gds -rd out=runs/channel_partition_routed.png
-	$(if $(wildcard build/knifefish/results/6_final.gds),$(PICTURE) -rd gds=build/knifefish/results/6_final.gds \
+	$(if $(wildcard $(TOP_RESULTS)/6_final.gds),$(PICTURE) -rd gds=$(TOP_RESULTS)/6_final.gds \
 		-rd out=runs/knifefish_routed.png)
 
 # Tests run on every landing

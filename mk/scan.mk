@@ -14,7 +14,8 @@ scan_latest_stage = $(or $(basename $(notdir $(firstword $(wildcard \
 SCAN_PARTITION_STAGE ?= $(call scan_latest_stage,$(SCAN_PARTITION_RESULTS))
 SCAN_TOP_STAGE ?= $(call scan_latest_stage,$(SCAN_TOP_RESULTS))
 SCAN_PARTITION_DB = $(SCAN_PARTITION_RESULTS)/$(SCAN_PARTITION_STAGE).odb
-SCAN_TOP_DB = $(SCAN_TOP_RESULTS)/$(SCAN_TOP_STAGE).odb
+# The top's final database is the one repaired after routing
+SCAN_TOP_DB = $(if $(filter 6_final,$(SCAN_TOP_STAGE)),build/knifefish/eco/results,$(SCAN_TOP_RESULTS))/$(SCAN_TOP_STAGE).odb
 
 .PHONY: scan-check scan-check-partition scan-check-top scan-check-fail xcheck xcheck-fail
 

@@ -111,6 +111,15 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# The router's negotiation still moved the last overflowed edges beside the SRAM block at its 30th round, with 71%
+# of the capacity free, so it gets 100 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# Post-route repair
+# The extraction in the repair is nominal, and sign-off reads 1.12 times its capacitance at the slow corner.
+export ECO_ROUNDS = 3
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
 
 # Final database
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

@@ -94,6 +94,24 @@ foreach entry $partitions {
 }
 puts "Macro placement: $wall_count routing walls across the margins at the north and south die edges"
 
+# Close the channel and the west and east margins where they meet the spine
+# Left open, they drew edge strips and scan nets from the spine down the channel, along a margin and back up, up to
+# 3 mm, and the repair at global routing put buffers on them where no row is (DPL-0036). A wall on the vertical
+# layers across each mouth, 15 um high so that it fills two global-routing cells, keeps these wires in the spine.
+set mouth_height 15.0
+set mouths {}
+foreach {x_low x_high} [list 0.0 $west_x $channel_west $channel_east [expr {$east_x + $partition_width}] \
+  [ord::dbu_to_microns [$die xMax]]] {
+  lappend mouths [list $x_low [expr {$spine_low - $mouth_height}] $x_high $spine_low]
+  lappend mouths [list $x_low $north_y $x_high [expr {$north_y + $mouth_height}]]
+}
+foreach mouth $mouths {
+  foreach layer_name {Metal2 Metal4 TopMetal1} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}[lmap value $mouth {ord::microns_to_dbu $value}]
+  }
+}
+puts "Macro placement: [llength $mouths] routing walls across the mouths of the channel and the west and east margins"
+
 # Place the SRAMs as a 2 x 2 block in the spine, pins facing a middle channel
 # The macros have every signal pin on the bottom edge, so the north row stays R0 and the south row is mirrored.
 # The block starts 20 um east of the east partitions' west edge and ends at the east strip. Corners snap to the

@@ -27,7 +27,7 @@ TOP_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG
   PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
 
 .PHONY: partition-abstract top-synth top-floorplan top-place top-check-floorplan top-check-floorplan-fails top-early \
-  top-clean top-cts top-global-route top-route top-final top-signoff
+  top-clean top-cts top-global-route top-route top-final top-eco top-do-eco top-signoff
 
 # Port-only partition netlist, for a view before the partition has a database
 $(ABSTRACT_NETLIST): $(wildcard rtl/channel_partition.sv)
@@ -106,7 +106,25 @@ top-final: top-route
 top-do-%:
 	$(TOP_FLOW) do-$*
 
-top-signoff: top-final
+# Repair the routed top on its extracted wires, then write the final report and layout of the repaired database
+TOP_ECO = $(TOP_BUILD)/eco
+TOP_ECO_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_ECO) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/logs \
+  REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects NUM_CORES=$(TOP_THREADS) \
+  PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
+
+top-eco: top-final
+	$(MAKE) top-do-eco
+
+top-do-eco:
+	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(abspath flow/knifefish/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  ECO_SOURCE_DB=$(TOP_BUILD)/results/6_final.odb ECO_SOURCE_SDC=$(TOP_BUILD)/results/6_final.sdc
+	$(TOP_ECO_FLOW) do-6_report do-gds
+	@grep "^ECO:" $(TOP_ECO)/logs/7_eco.log
+	@echo "top-eco: layout in $(TOP_ECO)/results/6_final.gds"
+
+top-signoff: top-eco
 	signoff run signoff/knifefish.toml -j $(TOP_THREADS) --out build/signoff/knifefish -D partition_views=$(TOP_PARTITION_VIEWS)
 
 # Check the placed top against the floorplan settings
@@ -123,6 +141,6 @@ top-early: top-place
 	signoff run signoff/knifefish.toml --early $(TOP_BUILD)/results/3_place.odb -D partition_views=$(TOP_PARTITION_VIEWS)
 
 top-clean:
-	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_ECO)
 
 .DEFAULT_GOAL := $(top_saved_default_goal)
