@@ -136,7 +136,7 @@ signoff-partition: partition-views partition-clock-check
 	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(PARTITION)
 
 signoff-top: partition-views
-	$(MAKE) top-final
+	$(MAKE) top-eco
 	signoff run signoff/knifefish.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/knifefish
 
 signoff-own-checks: partition-views

@@ -116,8 +116,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Post-route repair
-# The extraction in the repair is nominal, and sign-off reads 1.12 times its capacitance at the slow corner.
-export ECO_ROUNDS = 3
+# The repair reads the nominal extraction, and sign-off takes 1.12 times its capacitance at the slow corner.
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
 

@@ -94,20 +94,22 @@ foreach entry $partitions {
 }
 puts "Macro placement: $wall_count routing walls across the margins at the north and south die edges"
 
-# Close the channel and the west and east margins where they meet the spine
-# Left open, they drew edge strips and scan nets from the spine down the channel, along a margin and back up, up to
-# 3 mm, and the repair at global routing put buffers on them where no row is (DPL-0036). A wall on the vertical
-# layers across each mouth, 15 um high so that it fills two global-routing cells, keeps these wires in the spine.
+# Close the west and east margins, and the channel between the partitions, where they meet the spine
+# Left open, they drew edge strips and scan nets from the spine down the channel, along the south margin and up the
+# east margin, up to 3 mm, and the repair at global routing put buffers on them where no row is (DPL-0036). A wall
+# on the vertical layers across each mouth, 15 um high so that it fills two global-routing cells, keeps these wires
+# in the spine. The channel's walls leave TopMetal1 open, where a supply stripe joins the spine's grid to the
+# partitions' grid.
 set mouth_height 15.0
 set mouths {}
-foreach {x_low x_high} [list 0.0 $west_x $channel_west $channel_east [expr {$east_x + $partition_width}] \
-  [ord::dbu_to_microns [$die xMax]]] {
-  lappend mouths [list $x_low [expr {$spine_low - $mouth_height}] $x_high $spine_low]
-  lappend mouths [list $x_low $north_y $x_high [expr {$north_y + $mouth_height}]]
-}
-foreach mouth $mouths {
-  foreach layer_name {Metal2 Metal4 TopMetal1} {
-    odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}[lmap value $mouth {ord::microns_to_dbu $value}]
+foreach {x_low x_high layers} [list 0.0 $west_x {Metal2 Metal4 TopMetal1} $channel_west $channel_east {Metal2 Metal4} \
+  [expr {$east_x + $partition_width}] [ord::dbu_to_microns [$die xMax]] {Metal2 Metal4 TopMetal1}] {
+  foreach {y_low y_high} [list [expr {$spine_low - $mouth_height}] $spine_low $north_y [expr {$north_y + $mouth_height}]] {
+    foreach layer_name $layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] [ord::microns_to_dbu $x_low] \
+        [ord::microns_to_dbu $y_low] [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]
+    }
+    lappend mouths [list $x_low $y_low]
   }
 }
 puts "Macro placement: [llength $mouths] routing walls across the mouths of the channel and the west and east margins"

@@ -5,7 +5,7 @@ top_saved_default_goal := $(.DEFAULT_GOAL)
 
 TOP_BUILD = $(abspath build/knifefish)
 TOP_CONFIG = $(abspath flow/knifefish/config.mk)
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 KIT_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
 ABSTRACT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/%/RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -114,12 +114,16 @@ TOP_ECO_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CO
   PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
 
 top-eco: top-final
+	$(MAKE) $(TOP_ECO)/results/6_final.gds
+
+$(TOP_ECO)/results/6_final.gds: $(TOP_BUILD)/results/6_final.gds flow/knifefish/eco.tcl
 	$(MAKE) top-do-eco
 
 top-do-eco:
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(abspath flow/knifefish/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
-	  ECO_SOURCE_DB=$(TOP_BUILD)/results/6_final.odb ECO_SOURCE_SDC=$(TOP_BUILD)/results/6_final.sdc
+	  ECO_SOURCE_DB=$(TOP_BUILD)/results/6_final.odb ECO_SOURCE_SDC=$(TOP_BUILD)/results/6_final.sdc \
+	  ECO_SOURCE_SPEF=$(TOP_BUILD)/results/6_final.spef
 	$(TOP_ECO_FLOW) do-6_report do-gds
 	@grep "^ECO:" $(TOP_ECO)/logs/7_eco.log
 	@echo "top-eco: layout in $(TOP_ECO)/results/6_final.gds"
