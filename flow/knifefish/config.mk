@@ -116,9 +116,13 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Post-route repair
-# The repair reads the nominal extraction, and sign-off takes 1.12 times its capacitance at the slow corner.
+# The repair reads the nominal extraction, where sign-off takes 1.12 times its capacitance at the slow corner and
+# 0.88 times at the fast corner, so it keeps margins.
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.05
+export ECO_SPLIT_BUFFER = sg13g2_buf_4
 
 # Final database
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

@@ -16,9 +16,8 @@ set block [ord::get_db_block]
 set eco_dir $::env(RESULTS_DIR)
 
 # Annotate both corners with the final report's extraction
-# The extraction is nominal, and sign-off takes 1.12 of it at the slow corner, so the repair keeps ECO_SLEW_MARGIN and
-# ECO_CAP_MARGIN percent of every limit in hand. Extracting in this session is avoided, because the detailed router
-# then read some kept wires as diagonal (DRT-1010) and stopped.
+# Extracting in this session is avoided, because the detailed router then read some kept wires as diagonal
+# (DRT-1010) and stopped.
 foreach corner $corners {
   read_spef -corner $corner $::env(ECO_SOURCE_SPEF)
 }
@@ -32,6 +31,36 @@ proc electrical_violators { stage } {
   if { $slew + $capacitance > 0 } {
     report_check_types -max_slew -max_capacitance -violators
   }
+}
+
+# Find the point halfway along a routed wire, by the length of its segments
+proc routed_midpoint { wire } {
+  set segments {}
+  set total 0
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { ![$shape isVia] } {
+        set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        lappend segments [list $length [expr {([$shape xMin] + [$shape xMax]) / 2}] \
+          [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+        incr total $length
+      }
+    }
+  }
+  set run 0
+  foreach segment $segments {
+    lassign $segment length x y
+    incr run $length
+    if { 2 * $run >= $total } {
+      return [list $x $y]
+    }
+  }
+  return [lrange [lindex $segments end] 1 2]
 }
 
 # Keep the strip port nets as they are
@@ -57,11 +86,51 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# Repair on the extracted wires
+# Repair slew, capacitance, setup and hold on the extracted wires
 # The new nets have no extraction, and the estimate serves for them (EST-0027).
 global_route -start_incremental
 remove_fillers
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Split each net that still misses its slew or capacitance limit at the point halfway along its routed wire
+# repair_design judges a wire from its cells' places, so it leaves a net that the router took round the SRAM block
+# as it was. Each such net gets a buffer beside its driver and one halfway along its wire, which drives the loads.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+set split_nets [dict create]
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  if { $net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" } {
+    dict set split_nets [$net getName] $net
+  }
+}
+set split 0
+dict for {name net} $split_nets {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  lassign [routed_midpoint [$net getWire]] middle_x middle_y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  incr split
+  insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $loads -buffer_name eco_split_${split}_middle \
+    -net_name eco_split_${split}_middle_net -location [list [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]]
+  insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins [get_pins eco_split_${split}_middle/A] \
+    -buffer_name eco_split_${split}_driver -net_name eco_split_${split}_driver_net \
+    -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
+  puts "ECO: split $name at ([ord::dbu_to_microns $middle_x], [ord::dbu_to_microns $middle_y])"
+}
+puts "ECO: $split nets split along their wires"
+# Pin swaps and buffer removal would change nets on cells that keep their master and place, which the rerouting
+# below does not see, so the timing repair makes neither.
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap \
+  -skip_buffer_removal
+report_corner_slack "ECO repaired" $corners
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -155,10 +224,58 @@ dict for {name net} $nets {
 puts "ECO: [dict size $nets] nets to route again"
 global_route -end_incremental
 
+# Route again globally every net that has neither wires nor guides
+# Some nets on cells that the timing repair changed lost their guides in the incremental pass, and the antenna repair
+# takes the wires off the nets of the cells that its diodes push aside. Such a net gets back the guides that it had
+# before this stage, and a new net is marked for the incremental global router by reconnecting a pin.
+set ::saved_guides [dict create]
+proc open_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 &&
+         [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend found $net
+    }
+  }
+  return $found
+}
+proc guide_open_nets { stage } {
+  set found [open_nets]
+  puts "ECO: [llength $found] nets without wires or guides $stage"
+  foreach net $found {
+    if { [dict exists $::saved_guides [$net getName]] } {
+      foreach guide [dict get $::saved_guides [$net getName]] {
+        lassign $guide layer via_layer x_low y_low x_high y_high
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+      }
+    }
+  }
+  set found [open_nets]
+  if { [llength $found] == 0 } {
+    return
+  }
+  global_route -start_incremental
+  foreach net $found {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  set found [open_nets]
+  if { [llength $found] > 0 } {
+    utl::error FLW 910 "ECO: [llength $found] nets still without guides, first [[lindex $found 0] getName]"
+  }
+}
+guide_open_nets "after the global route"
+
 # Keep guides on the rerouted nets alone
 # With guides on every net, the detailed router routes the whole design again over the wires already there.
 foreach net [$block getNets] {
   if { ![dict exists $nets [$net getName]] } {
+    dict set ::saved_guides [$net getName] [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
     $net clearGuides
   }
 }
@@ -169,8 +286,20 @@ if { [dict size $nets] > 0 } {
   detailed_route {*}$route_args
   for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
     repair_antennas
+    guide_open_nets "after antenna repair $pass"
     detailed_route {*}$route_args
   }
+}
+
+# Stop on a net left without wires
+set open_nets {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend open_nets [$net getName]
+  }
+}
+if { [llength $open_nets] > 0 } {
+  utl::error FLW 911 "ECO: [llength $open_nets] nets without wires, first [lindex $open_nets 0]"
 }
 
 # Fill the rows again and tie the supplies of the new cells
