@@ -55,6 +55,11 @@ partition-final: partition-route
 
 # Timing models at each corner, the abstract, and the layout, netlist and parasitics for the top
 partition-views: partition-final
+	$(MAKE) $(PARTITION_VIEWS)/$(PARTITION).spef
+
+# The views are written again only when the routed partition or the script changes, since the top's synthesis
+# reads their Liberty and would otherwise start again.
+$(PARTITION_VIEWS)/$(PARTITION).spef: $(PARTITION_RESULTS)/6_final.odb flow/$(PARTITION)/views.tcl
 	mkdir -p $(PARTITION_VIEWS)
 	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_DB=$(PARTITION_RESULTS)/6_final.odb \
