@@ -1,7 +1,8 @@
 Knifefish-LBS runs
 ==================
 
-Each row is one run of a level's flow from the commit named, on 8 threads for the partition and 4 for the top.
+Each row is one run of a level's flow from the commit named, on 8 threads for the partition, 4 for the top up
+to run T2 and 8 from run T3 on.
 Setup WNS and TNS are at the slow corner (slow_1p08V_125C) and hold WNS at the fast corner (fast_1p32V_m40C),
 both in the functional mode. Figures at the final stage are sign-off's (``signoff run``, extracted parasitics,
 5% OCV); earlier stages give the flow's own report. Area is the standard-cell area without fill and SRAMs.
@@ -73,3 +74,13 @@ the flow's ``def2stream``, outside ``make pictures``.
      - 0
      - 345,273
      - :doc:`top_route_closure`
+   * - T3
+     - ``knifefish``, frozen RTL, flow bf34c89, clean clone
+     - final and post-route repair, SIGNOFF OPEN (port buffers)
+     - +0.124 ns
+     - 0
+     - +0.041 ns
+     - 0
+     - 0
+     - 348,129
+     - :doc:`top_rebuild`
