@@ -50,12 +50,20 @@ partition-global-route: partition-cts
 partition-route: partition-global-route
 	$(PARTITION_FLOW) route
 
+# The flow's finish target writes the layout again on every call, with a new time stamp in its header, and a
+# rewritten layout no longer matches the one that sign-off recorded for the top's LVS. So the layout is written
+# only when the final database is newer than it.
+PARTITION_LOGS := $(PARTITION_BUILD)/logs/ihp-sg13g2/$(PARTITION)/base
 partition-final: partition-route
+	$(PARTITION_FLOW) $(PARTITION_LOGS)/6_report.log $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory $(PARTITION_RESULTS)/6_final.gds
+
+$(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.def
 	$(PARTITION_FLOW) finish
 
 # Timing models at each corner, the abstract, and the layout, netlist and parasitics for the top
 partition-views: partition-final
-	$(MAKE) $(PARTITION_VIEWS)/$(PARTITION).spef
+	$(MAKE) $(PARTITION_VIEWS)/$(PARTITION).spef $(PARTITION_VIEWS)/$(PARTITION).gds
 
 # The views are written again only when the routed partition or the script changes, since the top's synthesis
 # reads their Liberty and would otherwise start again.
@@ -66,9 +74,13 @@ $(PARTITION_VIEWS)/$(PARTITION).spef: $(PARTITION_RESULTS)/6_final.odb flow/$(PA
 		PARTITION_SDC=$(PARTITION_SDC) PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
 		$(PARTITION_OPENROAD) flow/$(PARTITION)/views.tcl -log $(PARTITION_VIEWS)/$$corner.log || exit 1; \
 	done
-	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_VIEWS)/$(PARTITION).gds
 	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION_VIEWS)/$(PARTITION).v
 	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_VIEWS)/$(PARTITION).spef
+
+# The top's layout and LVS take this copy, which must be the very file that the partition's sign-off passed
+$(PARTITION_VIEWS)/$(PARTITION).gds: $(PARTITION_RESULTS)/6_final.gds
+	mkdir -p $(PARTITION_VIEWS)
+	cp $< $@
 
 # Check skew, the read-clock lead and the hold buffer share on the routed partition at both corners
 PARTITION_CLOCK_LIMITS = PARTITION_LATENCY_BUDGET=1.8 SKEW_LIMIT=0.8 READ_CLOCK_LEAD_RANGE="0.35 0.6" \

@@ -98,7 +98,13 @@ top-route: top-global-route
 	@echo "top-route: database in $(TOP_BUILD)/results/5_route.odb"
 
 # Final database, parasitics and layout
+# Written only when the final database or the partition's layout is newer, since the flow's finish target
+# writes the layout again on every call and the post-route repair below would then start again.
 top-final: top-route
+	$(TOP_FLOW) $(TOP_BUILD)/logs/6_report.log $(TOP_BUILD)/results/6_final.v $(TOP_BUILD)/results/6_final.sdc
+	$(MAKE) --no-print-directory $(TOP_BUILD)/results/6_final.gds
+
+$(TOP_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.def $(wildcard $(TOP_PARTITION_VIEWS)/channel_partition.gds)
 	$(TOP_FLOW) finish
 	@echo "top-final: layout in $(TOP_BUILD)/results/6_final.gds"
 
