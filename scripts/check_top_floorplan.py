@@ -17,7 +17,7 @@ except ImportError:
 
 PARTITION = "channel_partition"
 SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-SETTINGS = ["EDGE_MARGIN_UM", "PARTITION_CHANNEL_UM", "SPINE_UM", "KEEPOUT_UM", "SRAM_CHANNEL_UM",
+SETTINGS = ["EDGE_MARGIN_UM", "STRIP_MARGIN_UM", "PARTITION_CHANNEL_UM", "SPINE_UM", "KEEPOUT_UM", "SRAM_CHANNEL_UM",
             "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SUPPLY_TOP_LAYER"]
 STRIP_PORT = re.compile(r"strip_(hit|phase)\[(\d+)\]$")
 EAST_PORT = re.compile(r"(trig_|daq_|scan_out)")
@@ -70,15 +70,16 @@ def check_partitions(block, settings):
     width = um(block, master.getWidth())
     height = um(block, master.getHeight())
     margin = float(settings["EDGE_MARGIN_UM"])
+    strip_margin = float(settings["STRIP_MARGIN_UM"])
     channel = float(settings["PARTITION_CHANNEL_UM"])
     spine = float(settings["SPINE_UM"])
     die = box_um(block, block.getDieArea())
     faults = []
-    expected_die = (2 * width + 2 * margin + channel, 2 * height + 2 * margin + spine)
+    expected_die = (2 * width + 2 * margin + channel, 2 * height + 2 * strip_margin + spine)
     if not (near(die[2], expected_die[0]) and near(die[3], expected_die[1])):
         faults.append(f"die {die[2]:g} x {die[3]:g}, expected {expected_die[0]:g} x {expected_die[1]:g}")
     west, east = margin, margin + width + channel
-    south, north = margin, margin + height + spine
+    south, north = strip_margin, strip_margin + height + spine
     expected = {0: (west, north, "R0"), 1: (east, north, "R0"), 2: (west, south, "MX"), 3: (east, south, "MX")}
     for inst in partitions:
         index = int(re.search(r"(\d+)\D*$", inst.getName()).group(1))
@@ -149,6 +150,19 @@ def pin_centre(block, bterm):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
+def port_behind_buffer(net):
+    # Step back through the strip's port buffer, if it has one
+    if net.getBTerms():
+        return net.getBTerms()
+    drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1:
+        return []
+    inputs = [iterm for iterm in drivers[0].getITerms() if iterm.isInputSignal()]
+    if len(inputs) != 1 or inputs[0].getNet() is None:
+        return []
+    return inputs[0].getNet().getBTerms()
+
+
 def check_pins(block, spine):
     die = box_um(block, block.getDieArea())
     faults = []
@@ -159,7 +173,7 @@ def check_pins(block, spine):
             net = iterm.getNet()
             if net is not None and STRIP_PORT.match(iterm.getMTerm().getName()):
                 box = box_um(block, iterm.getBBox())
-                for bterm in net.getBTerms():
+                for bterm in port_behind_buffer(net):
                     partition_pins[bterm.getName()] = (box[0] + box[2]) / 2
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):

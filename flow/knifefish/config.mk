@@ -36,9 +36,14 @@ export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 
 # Floorplan
-# The die is derived from the partition outline: two partitions and the edge margins across, with the channel
-# between the west and east partitions, and two partitions and the margins up, with the spine between the rows.
+# The die is derived from the partition outline: two partitions and the west and east margins across, with the
+# channel between the west and east partitions, and two partitions and the strip margins up, with the spine between
+# the rows. Each strip margin holds two rows for the strip port buffers between the supply ring and the partitions'
+# 5 um halo. The core is inset 9.6 um (20 Metal2 pitches) from the die edge for the ring, and the west and east
+# partitions stand on its edge.
 export EDGE_MARGIN_UM = 10
+export STRIP_MARGIN_UM = 25
+export CORE_INSET_UM = 9.6
 export PARTITION_CHANNEL_UM = 40
 export SPINE_UM = 640
 PARTITION_OUTLINE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PARTITION_VIEWS)/channel_partition.lef 2>/dev/null)
@@ -46,9 +51,10 @@ ifeq ($(PARTITION_OUTLINE),)
   $(error No partition outline in $(PARTITION_VIEWS)/channel_partition.lef: run make partition-abstract)
 endif
 DIE_WIDTH := $(shell echo "2 * $(word 1,$(PARTITION_OUTLINE)) + 2 * $(EDGE_MARGIN_UM) + $(PARTITION_CHANNEL_UM)" | bc)
-DIE_HEIGHT := $(shell echo "2 * $(word 2,$(PARTITION_OUTLINE)) + 2 * $(EDGE_MARGIN_UM) + $(SPINE_UM)" | bc)
+DIE_HEIGHT := $(shell echo "2 * $(word 2,$(PARTITION_OUTLINE)) + 2 * $(STRIP_MARGIN_UM) + $(SPINE_UM)" | bc)
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA := 5 5 $(shell echo "$(DIE_WIDTH) - 5" | bc) $(shell echo "$(DIE_HEIGHT) - 5" | bc)
+export CORE_AREA := $(CORE_INSET_UM) $(CORE_INSET_UM) $(shell echo "$(DIE_WIDTH) - $(CORE_INSET_UM)" | bc) \
+  $(shell echo "$(DIE_HEIGHT) - $(CORE_INSET_UM)" | bc)
 
 # Monitor keep-out, centred on the midline a quarter of the way in from the west edge
 export KEEPOUT_UM = 670 460

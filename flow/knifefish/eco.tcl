@@ -64,7 +64,7 @@ proc routed_midpoint { wire } {
 }
 
 # Keep the strip port nets as they are
-# They run the 10 um from the die edge to their partition, where the margin has no row for a buffer.
+# Each runs the few microns from its port to its port buffer in the strip margin.
 foreach port [$block getBTerms] {
   if { [string match strip_* [$port getName]] } {
     [$port getNet] setDoNotTouch 1

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set edge_margin $::env(EDGE_MARGIN_UM)
+set strip_margin $::env(STRIP_MARGIN_UM)
 set partition_channel $::env(PARTITION_CHANNEL_UM)
 
 # Find the partitions and the ring SRAMs
@@ -28,8 +29,8 @@ set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 set west_x $edge_margin
 set east_x [expr {$edge_margin + $partition_width + $partition_channel}]
-set south_y $edge_margin
-set north_y [expr {$die_height - $edge_margin - $partition_height}]
+set south_y $strip_margin
+set north_y [expr {$die_height - $strip_margin - $partition_height}]
 set partition_places [dict create \
   0 [list $west_x $north_y R0] \
   1 [list $east_x $north_y R0] \
@@ -99,11 +100,11 @@ puts "Macro placement: $wall_count routing walls across the margins at the north
 # east margin, up to 3 mm, and the repair at global routing put buffers on them where no row is (DPL-0036). A wall
 # on the vertical layers across each mouth, 15 um high so that it fills two global-routing cells, keeps these wires
 # in the spine. The channel's walls leave TopMetal1 open, where a supply stripe joins the spine's grid to the
-# partitions' grid.
+# partitions' grid. In the west and east margins TopMetal1 is taken by the supply ring.
 set mouth_height 15.0
 set mouths {}
-foreach {x_low x_high layers} [list 0.0 $west_x {Metal2 Metal4 TopMetal1} $channel_west $channel_east {Metal2 Metal4} \
-  [expr {$east_x + $partition_width}] [ord::dbu_to_microns [$die xMax]] {Metal2 Metal4 TopMetal1}] {
+foreach {x_low x_high layers} [list 0.0 $west_x {Metal2 Metal4} $channel_west $channel_east {Metal2 Metal4} \
+  [expr {$east_x + $partition_width}] [ord::dbu_to_microns [$die xMax]] {Metal2 Metal4}] {
   foreach {y_low y_high} [list [expr {$spine_low - $mouth_height}] $spine_low $north_y [expr {$north_y + $mouth_height}]] {
     foreach layer_name $layers {
       odb::dbObstruction_create $block [$tech findLayer $layer_name] [ord::microns_to_dbu $x_low] \

@@ -14,10 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The TopMetal2 straps are 8 um wide, so a VDD and a VSS strap keep at least 22 um between them.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+# The TopMetal1 offset puts a stripe into the 20 um gap between the SRAM columns, whose rails have no other feed.
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 9.0 -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch 60.0 -offset 15.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# Ring between the core and the die edge
+# The partitions cut the rows of strip port buffers in the north and south margins off from the spine. The ring
+# feeds them through short TopMetal1 stripes run down to it, and the die-wide TopMetal2 straps feed the ring where
+# they cross it at the west and east edges. It keeps 2 um from the partitions' outline.
+add_pdn_ring -grid top -layers {TopMetal2 TopMetal1} -widths 2.5 -spacings 2.0 -core_offsets 2.0
 
 # Partitions, joined from TopMetal2 to their TopMetal1 supply pins
 define_pdn_grid -name partition -macro -cells channel_partition -voltage_domains CORE
