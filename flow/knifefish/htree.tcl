@@ -114,7 +114,9 @@ puts "H-tree: [llength $partition_pins] partition pins and [llength $top_sinks] 
 
 # Feed from the port along the upper spine channel to the corner above the centre
 set trunk_cell $::env(HTREE_BUFFER)
-set driver [place_tree_buffer htree_port $trunk_cell [expr {$port_x + 5.0}] $port_y]
+# The first buffer stands just inside the core's west edge, where the rows begin
+set core_west [to_um [[[ord::get_db_block] getCoreArea] xMin]]
+set driver [place_tree_buffer htree_port $trunk_cell [expr {$core_west + 2.0}] $port_y]
 [$driver findITerm A] connect $clock_net
 set feed_length [expr {$centre_x - $port_x}]
 set feed_stages [expr {int(ceil($feed_length / $::env(HTREE_SEGMENT_UM)))}]
