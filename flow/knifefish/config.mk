@@ -129,6 +129,10 @@ export ECO_CAP_MARGIN = 20
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SPLIT_BUFFER = sg13g2_buf_4
+# A register clock pin slower than this at the slow corner gets its own buffer. It keeps such a pin about 20 ps
+# under sign-off's 150 ps at the typical corner, where the slew is about 0.85 times the slow corner's.
+export ECO_CLOCK_PIN_SLEW = 0.15
+export ECO_CLOCK_PIN_BUFFER = sg13g2_buf_2
 
 # Final database
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

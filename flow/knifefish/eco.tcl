@@ -90,6 +90,26 @@ foreach inst [$block getInsts] {
 # The new nets have no extraction, and the estimate serves for them (EST-0027).
 global_route -start_incremental
 remove_fillers
+
+# Give each register clock pin that a long tree net leaves slow a buffer of its own beside it
+# No repair in the flow works on clock nets, and sign-off holds register clock pins to 150 ps at the typical corner.
+# The buffer delays that register's clock by about 0.1 ns, which the timing repair below sees.
+set clock_pin_buffers 0
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set slew [get_property $pin slew_max]
+  if { [[$inst getMaster] getType] eq "BLOCK" || $slew <= $::env(ECO_CLOCK_PIN_SLEW) } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  incr clock_pin_buffers
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_PIN_BUFFER) -load_pins $pin -buffer_name eco_clock_$clock_pin_buffers \
+    -net_name eco_clock_${clock_pin_buffers}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+  puts [format "ECO: clock pin buffer for %s, %.3f ns" [get_full_name $pin] $slew]
+}
+puts "ECO: $clock_pin_buffers register clock pins given a buffer"
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # Split each net that still misses its slew or capacitance limit at the point halfway along its routed wire
