@@ -55,7 +55,11 @@ Power
 -----
 
 The top's supply pins are its TopMetal2 straps (``VDD``, ``VSS``), which run
-east to west. Feed them at both ends, on the west and the east die edges. A strap wider than 5 um must keep
+east to west, and the north and south lines of its supply ring, which run
+along those die edges within 10 um of them. Feed the straps at both
+ends, on the west and the east die edges, and the ring at its corners. The
+ring feeds the strip port buffers, which stand in the 25 um between each
+partition and the north or south die edge. A strap wider than 5 um must keep
 5 um from any TopMetal2 line that runs beside it for more than 50 um, so
 leave that space to your own TopMetal2 wiring. The SRAM array supply
 (``VDDARRAY!``) is tied to ``VDD`` inside the block. Static IR drop is
@@ -65,7 +69,7 @@ the supply fed at the strap ends.
 Keep-out
 --------
 
-The 670 x 460 um area at x 215 to 885, y 1,170 to 1,630 of the top is kept
+The 670 x 460 um area at x 215 to 885, y 1,185 to 1,645 of the top is kept
 free of cells and wires on every routing layer for the dose and process
 monitor. The TopMetal2 supply straps at its height start at its east edge,
 so they are fed from the east die edge only. Place the monitor and its

@@ -442,11 +442,11 @@ interface, Resets.
 Clocking
 --------
 
-A scripted H-tree carries ``clk`` from the west port at (0, 1675), in the
-upper spine channel, along Metal5 to (1540, 1675) and down TopMetal1 to the
-centre at (1540, 1400). From the centre a Metal5 bar runs to x = 985 and
+A scripted H-tree carries ``clk`` from the west port at (0, 1690), in the
+upper spine channel, along Metal5 to (1540, 1690) and down TopMetal1 to the
+centre at (1540, 1415). From the centre a Metal5 bar runs to x = 985 and
 x = 2095, and TopMetal1 arms run up and down to the four partition clock
-pins at (985, 1720), (2095, 1720), (985, 1080) and (2095, 1080). Every branch
+pins at (985, 1735), (2095, 1735), (985, 1095) and (2095, 1095). Every branch
 from the centre is 555 + 320 = 875 um with the same buffers, so the taps
 arrive within 100 ps. The west arms pass 100 um clear of the keep-out. The
 top's own registers and SRAMs get a tree from the centre buffer, balanced to
@@ -555,8 +555,8 @@ the partition pin. At the chip ports the strip minimum is 0 ns from the mean
 arrival. The partition holds its strip minimum one tap arrival below that,
 so that strip data may also change as early as a sampler clocked at the
 H-tree's entry would change it. The hold repair that this needs is made
-inside the partition, next to its outer edge, because the top has only
-10 um between a partition edge and the die edge and can add no delay there.
+inside the partition, next to its outer edge, because the top's strip
+margin holds only one port buffer for each strip.
 At about 0.7 ns per ``sg13g2_dlygate4sd3_1`` (16.3 um2) the margin costs
 about two cells on each of the 144 strip inputs at the slow corner, about
 300 cells and 4,700 um2, or 1.4% of the partition's synthesized area.
@@ -644,24 +644,27 @@ Die
 ============================================  =====================================================
 Item                                          Size and place (um)
 ============================================  =====================================================
-Die                                           2,200 x 2,800 (6.16 mm2)
+Die                                           2,200 x 2,830 (6.226 mm2)
 Width                                         10 + 1,070 + 40 + 1,070 + 10 = 2,200
-Height                                        10 + 1,070 + 640 + 1,070 + 10 = 2,800
-``u_partition0``                              (10, 1720), R0
-``u_partition1``                              (1120, 1720), R0
-``u_partition2``                              (10, 10), MX
-``u_partition3``                              (1120, 10), MX
+Height                                        25 + 1,070 + 640 + 1,070 + 25 = 2,830
+Core                                          9.6 um inside the die edge
+``u_partition0``                              (10, 1735), R0
+``u_partition1``                              (1120, 1735), R0
+``u_partition2``                              (10, 25), MX
+``u_partition3``                              (1120, 25), MX
 Channel between west and east partitions      40
-Spine                                         y 1,080 to 1,720, 640 high
-Keep-out                                      670 x 460, x 215 to 885, y 1,170 to 1,630
+Strip margins, north and south                25, two rows of port buffers
+Supply ring                                   two 2.5 um lines, 2 um outside the core
+Spine                                         y 1,095 to 1,735, 640 high
+Keep-out                                      670 x 460, x 215 to 885, y 1,185 to 1,645
 Spine channels                                90 above and 90 below the keep-out
 Top SRAMs                                     2 x 2 block, 853 x 503 at x 1,140 to 1,993,
-                                              y 1,149 to 1,651
+                                              y 1,164 to 1,666
 East strip                                    x 1,993 to 2,200
 ============================================  =====================================================
 
 The keep-out holds the dose and process monitor. It is 670 x 460 =
-308,200 um2, which is 5.0% of the die, centred at (550, 1400): on the
+308,200 um2, which is 4.95% of the die, centred at (550, 1415): on the
 midline and a quarter of the die width in from the west edge. It takes no
 cells and no signal wires. The spine height is the keep-out height plus two
 90 um channels. The 2 x 2 block of single-port SRAMs (416.64 x 191.34 um
@@ -676,10 +679,18 @@ the east strip next to their ports. The ``clk`` side of the AHB bridge and
 the main reset synchronizer are placed just east of the keep-out, next to the
 register bus. West of it they arrived 0.25 ns after the top's other registers.
 
-The north and south die margins, 10 um wide, carry only the strips into
-their partitions. Short routing blockages on Metal3 and Metal5 between the
-strip pin groups stop any other net from running along a margin, which the
-router had used to take edge strips round a partition.
+Each strip port meets a buffer before its partition pin. The north and
+south strip margins, 25 um high, hold these 576 buffers in two rows
+between the supply ring and the partitions' 5 um halo, each within 1 um of
+its port. The partitions cut the margins off from the spine's grid, so a
+ring of two 2.5 um lines, on TopMetal2 along the north and south edges and
+on TopMetal1 along the west and east edges, runs 2 um outside the core. The
+die-wide TopMetal2 straps feed it where they cross it at the west and east
+edges, and short TopMetal1 stripes bring it down to the rows' Metal1 rails.
+The west and east margins, 10 um wide, hold only the ring. Short routing
+blockages on Metal3 and Metal5 between the strip pin groups stop any other
+net from running along a strip margin, which the router had used to take
+edge strips round a partition.
 
 Pin zones
 ~~~~~~~~~
@@ -720,7 +731,9 @@ Power
 -----
 
 The top's TopMetal2 straps are fed at their ends on the west and east die
-edges and connect to each partition's TopMetal1 grid. TopMetal2 lines wider
+edges and connect to each partition's TopMetal1 grid. The supply ring is fed
+at the ends of its north and south lines too, and through the straps that
+cross its west and east lines. TopMetal2 lines wider
 than 5 um keep 5 um of space where they run side by side for more than
 50 um (the kit's TM2.bR), in straps and rings alike.
 
