@@ -133,6 +133,9 @@ export ECO_SPLIT_BUFFER = sg13g2_buf_4
 # under sign-off's 150 ps at the typical corner, where the slew is about 0.85 times the slow corner's.
 export ECO_CLOCK_PIN_SLEW = 0.15
 export ECO_CLOCK_PIN_BUFFER = sg13g2_buf_2
+# A failing SRAM read path lined with repeaters gets these two in their place, at the SRAM pin and at the register.
+export ECO_READ_SOURCE_BUFFER = sg13g2_buf_16
+export ECO_READ_LOAD_BUFFER = sg13g2_buf_4
 
 # Final database
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

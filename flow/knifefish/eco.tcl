@@ -110,6 +110,73 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "ECO: $clock_pin_buffers register clock pins given a buffer"
 
+# Replace the repeaters of a failing SRAM read path by two buffers
+# Where global placement puts a read register above or below the SRAM rows, the global router can take the SRAM
+# output round the whole block, and the repair after it lines that detour with repeaters, which the timing repair can
+# only resize. Such a chain is taken out. The SRAM output then drives a strong buffer beside its pin, which drives one
+# beside the register over a route of the router's choosing.
+set rebuffered 0
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 100 \
+  -endpoint_path_count 1] {
+  set path [$path_end path]
+  set start [[$path start_path] pin]
+  set source [sta::sta_to_db_pin $start]
+  set load [sta::sta_to_db_pin [$path_end pin]]
+  if { $source eq "NULL" || $load eq "NULL" || [[[$source getInst] getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set chain {}
+  set pure 1
+  foreach pin [lrange [$path pins] 1 end] {
+    if { $pin eq $start } {
+      break
+    }
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { ![get_property [get_lib_cells -of_objects [$pin instance]] is_buffer] || [llength [$net getITerms]] != 2 } {
+      set pure 0
+      break
+    }
+    lappend chain $inst
+  }
+  if { !$pure || [llength $chain] < 2 } {
+    continue
+  }
+  set source_net [$source getNet]
+  set chain_nets {}
+  foreach inst $chain {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend chain_nets [$iterm getNet]
+      }
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach net $chain_nets {
+    odb::dbNet_destroy $net
+  }
+  if { [$source_net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$source_net getWire]
+  }
+  $load connect $source_net
+  lassign [[$load getInst] getLocation] load_x load_y
+  set source_box [$source getBBox]
+  incr rebuffered
+  insert_buffer -buffer_cell $::env(ECO_READ_LOAD_BUFFER) -load_pins [get_pins [$load getName /]] \
+    -buffer_name eco_read_${rebuffered}_load -net_name eco_read_${rebuffered}_load_net \
+    -location [list [ord::dbu_to_microns $load_x] [ord::dbu_to_microns $load_y]]
+  insert_buffer -buffer_cell $::env(ECO_READ_SOURCE_BUFFER) -load_pins [get_pins eco_read_${rebuffered}_load/A] \
+    -buffer_name eco_read_${rebuffered}_source -net_name eco_read_${rebuffered}_source_net \
+    -location [list [ord::dbu_to_microns [$source_box xMin]] [ord::dbu_to_microns [$source_box yMin]]]
+  puts [format "ECO: %d repeaters from %s to %s replaced by two buffers" [llength $chain] [$source getName /] \
+    [$load getName /]]
+}
+puts "ECO: $rebuffered SRAM read paths given two buffers in place of their repeaters"
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # Split each net that still misses its slew or capacitance limit at the point halfway along its routed wire
