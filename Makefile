@@ -186,6 +186,8 @@ pictures:
 	$(PICTURE) -rd gds=$(PARTITION_RESULTS)/6_final.gds -rd out=runs/channel_partition_routed.png
 	$(if $(wildcard $(TOP_RESULTS)/6_final.gds),$(PICTURE) -rd gds=$(TOP_RESULTS)/6_final.gds \
 		-rd out=runs/knifefish_routed.png)
+	$(if $(wildcard $(TOP_RESULTS)/6_final.gds),$(PICTURE) -rd gds=$(TOP_RESULTS)/6_final.gds \
+		-rd box=0,0,80,80 -rd out=runs/knifefish_strip_margin.png)
 
 # Tests run on every landing
 CI_JOBS ?= 12

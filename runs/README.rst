@@ -84,3 +84,27 @@ the flow's ``def2stream``, outside ``make pictures``.
      - 0
      - 348,129
      - :doc:`top_rebuild`
+   * - T4
+     - ``knifefish``, 967fb4c, ``make signoff`` in a clean clone
+     - final and post-route repair, sign-off FAIL (slack, clocks)
+     - -0.082 ns
+     - -0.082 ns
+     - +0.065 ns
+     - 0
+     - 0
+     - 353,942
+     - :doc:`top_port_buffers`
+   * - T5
+     - ``knifefish``, d803e30, ``make signoff`` in a clean clone
+     - final and post-route repair, SIGNOFF PASS
+     - +0.164 ns
+     - 0
+     - +0.065 ns
+     - 0
+     - 0
+     - 353,574
+     - :doc:`top_port_buffers`
+
+Runs T4 and T5 rebuilt the partition in their own clones as part of ``make signoff``, and it signed off with the
+figures of run P2. The flow's database checksums of the two runs agree at every stage up to the top's post-route
+repair, the one step that differs between their commits (the top's routed database is ``dbe211bc`` in both).

@@ -19,16 +19,16 @@ knifefish,bench_full_load_end_ns,32773
 knifefish,bench_full_load_start_ns,22794
 knifefish,bench_histogram_updates_per_crossing,6
 knifefish,bench_trigger_strips_per_crossing,96
-knifefish,cell_area_um2,348129
-knifefish,core_area_um2,6.09903e+06
-knifefish,die_area_um2,6.16e+06
+knifefish,cell_area_um2,353574
+knifefish,core_area_um2,6.12441e+06
+knifefish,die_area_um2,6.226e+06
 knifefish,excepted_endpoints,344
 knifefish,exceptions,11
-knifefish,hold_slack_ns,0.041417
+knifefish,hold_slack_ns,0.06472
 knifefish,max_delays_ns,8
 knifefish,period_ns,8.316
-knifefish,power_mw,71.6538
-knifefish,setup_slack_ns,0.123812
+knifefish,power_mw,71.9367
+knifefish,setup_slack_ns,0.164351
 knifefish,synth_cells,11892
 knifefish,timed_endpoints,15728
-knifefish,wire_length_um,1.52652e+06
+knifefish,wire_length_um,1.55302e+06

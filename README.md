@@ -10,59 +10,68 @@ It is built in IHP SG13G2 at 120.24 MHz, three main-clock cycles per bunch cross
 (`channel_partition`, 24 strips, two two-port SRAMs) hardened once and placed four times, plus the top level
 (`knifefish`) with four single-port SRAMs in a horizontal spine.
 
-![Routed top level, run T3](runs/knifefish_routed.png)
+![Routed top level, run T5](runs/knifefish_routed.png)
 
-The routed top level (run T3): the four partitions, the south pair mirrored, each with its two histogram SRAMs
+The routed top level (run T5): the four partitions, the south pair mirrored, each with its two histogram SRAMs
 at its inner west corner; the spine with the monitor keep-out (white) in the west and the four level-1 ring
-SRAMs in the east. The routed partition alone is in `runs/channel_partition_routed.png`.
+SRAMs in the east. The routed partition alone is in `runs/channel_partition_routed.png`, and the south-west corner
+of the top, with the strip port buffers in their margin and the supply ring, in `runs/knifefish_strip_margin.png`.
 
 ## Status
 
-The partition signs off: `SIGNOFF PASS` in run P2 at commit 0c1e14c, and again with the same figures when it was
-rebuilt from a clean clone at commit 00b770c, whose partition sources are unchanged since. The top level
-(run T3, flow of commit bf34c89) was rebuilt from the frozen RTL in that clone and ends `SIGNOFF OPEN`: 28 checks
-pass, and `electrical` fails only on the strip port buffers, which stand in `signoff/pending`. So the top is
-**not signed off**. Flat timing of both levels with sign-off's extracted parasitics closes in both modes at both
-corners. Run numbers refer to `runs/README.rst`, and the sign-off figures are in `runs/signoff.csv`.
+Both levels sign off. `make signoff` at commit d803e30 ends `SIGNOFF PASS` for `channel_partition` (28 checks)
+and for `knifefish` (29 checks), with every check of the project's own passing, and `signoff/pending` is empty.
+These figures come from run T5, that command in a clean clone on 8 threads, which took 135 minutes. Later commits
+change only documents and the pictures target. Run numbers refer to
+`runs/README.rst`, and the sign-off figures are in `runs/signoff.csv`.
 
-Both levels were built and judged by the targets that `make signoff` calls, in one clean clone, in the order it
-calls them: `make signoff-partition`, then `make top-eco`, `signoff run` of the top with `--record`, and the
-project's own checks. The top's floorplan and post-route repair stages were rerun in that clone while the fixes
-of the run record "Top rebuild from the frozen RTL" went in, and each rerun took the committed scripts of its
-step. `make signoff` as one command was then started on that built tree at commit 3a4343c. It rebuilt nothing and
-signed the partition off again (`SIGNOFF PASS`), but its top sign-off and own checks had not ended at this
-commit, so the top's figures below come from the separate runs named in the table.
+Run T4, the same command from a clean clone at commit 967fb4c, signed the partition off and failed the top on one
+setup path and one clock pin (`runs/top_port_buffers.rst`). The post-route repair of commit d803e30 mends both, and
+`make signoff` run again on T4's tree at that commit rebuilt only that repair and passed at both levels with the
+figures below.
 
 **RTL freeze.** The RTL is frozen at commit e9c083f. The partition outline is 1,070 x 1,070 um (1,144,900 um2)
-and the die 2,200 x 2,800 um (6,160,000 um2), as built in runs P2 and T3.
+and the die 2,200 x 2,830 um (6,226,000 um2), as built in runs P2 and T5. The die grew from 2,800 um in run T3
+to give the strip port buffers their rows.
 
 | Target (slow corner, hold also fast) | Specification | Measured | Run |
 |---|---|---|---|
 | Trigger strips per crossing | 96 | 96 | bench `workload`, both levels |
 | Histogram updates per crossing, per partition | 6 | 6 | bench `workload`, both levels |
-| Partition setup and hold, func and shift, 120.24 MHz | slack at least 0 | +0.153 ns setup, +0.033 ns hold | P2 sign-off |
-| Top setup and hold, func and shift | slack at least 0 | +0.124 ns setup, +0.041 ns hold | T3 sign-off |
-| Flat setup and hold, both levels, func and shift | slack at least 0 | +0.124 ns setup, +0.041 ns hold | T3 with P2, `make flat-timing` |
-| Insertion delay to any flop or SRAM | at most 5.1 ns | 2.82 ns | T3 with P2, `make flat-timing` |
-| Skew over all sinks of both levels | within 0.8 ns | 0.75 ns | T3 with P2, `make flat-timing` |
-| Tap arrivals | within 100 ps | 4 ps slow, 1 ps fast | T3, `make target-clock-taps` |
-| Partition utilization | 52% | 50.85% | P2, `make target-utilization` |
-| Channels between partitions | at most 40 um | 40 um | T3, `make target-channels` |
-| Hold buffers | under 8% of cell area | partition 6.59%, top 2.52% | P2 and T3, `make target-hold-buffers` |
-| Static IR drop, both levels together | within 3% per rail | 0.221% summed (partition 0.065%, top 0.157%) | P2 and T3 sign-off, `make target-ir-drop` |
-| TopMetal2 spacing beside wide lines | 5 um | no place under | T3, `make target-topmetal2` |
-| DRC, LVS, antennas | clean | clean at both levels | P2 and T3 sign-off |
-| Partition cells | about 16,000 | 13,350 logic cells, 19,468 placed | P2 sign-off |
-| Top cells | about 10,000 | 11,036 logic cells, 18,315 placed | T3 sign-off |
-| All levels | about 74,000 cells | 64,436 logic cells | T3 sign-off |
+| Partition setup and hold, func and shift, 120.24 MHz | slack at least 0 | +0.153 ns setup, +0.033 ns hold | T5 sign-off (as P2) |
+| Top setup and hold, func and shift | slack at least 0 | +0.164 ns setup, +0.065 ns hold | T5 sign-off |
+| Flat setup and hold, both levels, func and shift | slack at least 0 | +0.153 ns setup, +0.072 ns hold | T5, `make flat-timing` on sign-off's extraction |
+| Insertion delay to any flop or SRAM | at most 5.1 ns | 2.82 ns | T5, `make flat-timing` on sign-off's extraction |
+| Skew over all sinks of both levels | within 0.8 ns | 0.753 ns | T5, `make flat-timing` on sign-off's extraction |
+| Tap arrivals | within 100 ps | 6 ps slow, 6 ps fast | T5, `make target-clock-taps` |
+| Partition utilization | 52% | 50.85% | T5, `make target-utilization` |
+| Channels between partitions | at most 40 um | 40 um | T5, `make target-channels` |
+| Hold buffers | under 8% of cell area | partition 6.59%, top 2.02% | T5, `make target-hold-buffers` |
+| Static IR drop, both levels together | within 3% per rail | 0.226% summed (partition 0.065%, top 0.162%) | T5 sign-off, `make target-ir-drop` |
+| TopMetal2 spacing beside wide lines | 5 um | no place under | T5, `make target-topmetal2` |
+| DRC, LVS, antennas | clean | clean at both levels | T5 sign-off |
+| Port buffers | a buffer or pad at every port | all 576 strip ports buffered at the die edge | T5 sign-off |
+| Partition cells | about 16,000 | 13,350 logic cells, 19,468 placed | T5 sign-off |
+| Top cells | about 10,000 | 11,036 logic cells, 18,892 placed | T5 sign-off |
+| All levels | about 74,000 cells | 64,436 logic cells | T5 sign-off |
 | Mutants killed | 85% | top 29 of 30, partition 26 of 30 | commit ac3403b |
 | Line and branch coverage | 90% | top 99.4% and 97.6%, partition 99.0% and 97.8% | commit ac3403b |
 
-Open items (each stands in `signoff/pending` with its figure):
+`make signoff` runs its flat timing on the flow's nominal extraction, and there it reads +0.195 ns setup and
++0.075 ns hold, 2.75 ns insertion and 0.744 ns skew. The figures in the table are from `make flat-timing
+FLAT_TOP_SPEF=build/signoff/knifefish/parasitics/%.spef FLAT_PARTITION_SPEF=build/signoff/channel_partition/parasitics/%.spef`
+after it, which reads sign-off's corner extraction.
 
-- Top `electrical`, port buffers: the 576 strip ports reach their partition pins with no top-level buffer. The
-  partitions stand 10 um inside the die edge, and that margin has neither a row nor a supply for a buffer. Giving
-  it both needs a wider margin or a supply strap along it, and so a change of the floorplan.
+Open items and known weaknesses:
+
+- The post-route repair (`flow/knifefish/eco.tcl`) judges the nominal extraction with fixed margins, not
+  sign-off's corner extraction, and its two narrow rules (a buffer for a slow register clock pin, and two buffers
+  in place of the repeaters of a failing SRAM read path) were written for the two misses of run T4 and have met no
+  other case.
+- About 150 of the 256 ring read registers are placed above or below the SRAM rows rather than in the middle
+  channel. Moving the 128 that sample an SRAM output into the channel crowded global routing there, so the flow
+  leaves them where global placement puts them and relies on the repair above when a read path detours.
+- The skew over all sinks of both levels, 0.753 ns against 0.8 ns, leaves 47 ps.
 
 Not a miss of any check, but short of the plan: the chains are longer than its estimate of about 800 flops, 897 in
 each partition chain and 1,357 in each top `clk` chain, because the flop counts are higher than estimated and the
@@ -80,8 +89,8 @@ Make `build` a link to a scratch folder with room for about 20 GB before you sta
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | The test command: reference model, histogram unit bench, function sign-off (lock, design, bench, coverage, mutants) at both levels, the partition flow through global placement with its checks, the top placed with its floorplan check and early sign-off, scan checks and the four-state reset simulation | about 15 minutes |
-| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks | about 3 hours on 8 threads |
+| `make test` | The test command: reference model, histogram unit bench, function sign-off (lock, design, bench, coverage, mutants) at both levels, the partition flow through global placement with its checks, the top placed with its floorplan check and early sign-off, scan checks and the four-state reset simulation | about 20 minutes |
+| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks | about 2 hours 10 minutes on 8 threads |
 | `make handoff` | The hand-off views in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) | after `make signoff` |
 
 Continuous integration runs `.ci/run`, which installs the packages it uses and calls `make test`.
