@@ -16,9 +16,9 @@ core edge and the partitions' 5 um halo. The partitions cut these rows off from 
 ``flow/knifefish/pdn.tcl`` adds a ring of two 2.5 um lines 2 um outside the core, on TopMetal2 along the north and
 south edges and on TopMetal1 along the west and east edges. The die-wide TopMetal2 straps cross and feed the ring at
 the west and east edges, and the top's TopMetal1 stripes run down to it (``-extend_to_core_ring``), so that each
-row's Metal1 rails meet a stripe of their own net every 75.6 um. The west and east margins stay 10 um and hold only the ring, so
-their mouth walls no longer block TopMetal1. The flow's own port buffers (``buffer_ports``) are now kept on the
-strips, and placement put every one of them in its margin, within 0.96 um of its port across.
+row's Metal1 rails meet a stripe of their own net every 75.6 um. The west and east margins stay 10 um and hold
+only the ring, so their mouth walls no longer block TopMetal1. The flow's own port buffers (``buffer_ports``) are
+now kept on the strips, and placement put every one of them in its margin, within 0.96 um of its port across.
 
 Three first attempts stopped, each on a figure that the wider core edge had moved:
 
