@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import shutil
+import subprocess
 import sys
 
 try:
@@ -31,16 +32,17 @@ def report(name, failed, detail):
 
 
 def read_settings(path):
-    found = {}
-    with open(path) as settings:
-        for line in settings:
-            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                found[match.group(1)] = match.group(2)
-    missing = [name for name in SETTINGS if name not in found]
+    # Let make evaluate the settings, since some are derived from the outline
+    rule = "print-settings:\n\t@" + ";".join(f"echo '{name}=$({name})'" for name in SETTINGS) + "\n"
+    result = subprocess.run(["make", "--no-print-directory", "-s", "-f", path, "-f", "-", "print-settings"],
+                            input=rule, capture_output=True, text=True)
+    if result.returncode:
+        sys.exit(f"check_floorplan: make could not read {path}: {result.stderr.strip()}")
+    found = dict(line.split("=", 1) for line in result.stdout.splitlines() if "=" in line)
+    missing = [name for name in SETTINGS if not found.get(name, "").strip()]
     if missing:
         sys.exit(f"check_floorplan: {path} lacks {' '.join(missing)}")
-    return found
+    return {name: value.strip() for name, value in found.items()}
 
 
 def microns(block, value):

@@ -23,6 +23,8 @@ STRIP_PORT = re.compile(r"strip_(hit|phase)\[(\d+)\]$")
 EAST_PORT = re.compile(r"(trig_|daq_|scan_out)")
 WEST_PORT = re.compile(r"(clk|hclk|rst_n|hresetn|bx_strobe|l1a|test_mode|scan_en|scan_in|h[a-z]+)(\[\d+\])?$")
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+# The keep-out takes no signal wires, so every signal layer is blocked there, while the TopMetal2 supply straps run across
+SIGNAL_LAYERS = LAYERS[:-1]
 failures = 0
 
 
@@ -104,7 +106,7 @@ def check_keepout(block, settings):
         faults.append(f"no placement blockage at {expected}")
     blocked = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
                if all(near(a, b) for a, b in zip(box_um(block, obstruction.getBBox()), expected))}
-    missing = [layer for layer in LAYERS if layer not in blocked]
+    missing = [layer for layer in SIGNAL_LAYERS if layer not in blocked]
     if missing:
         faults.append(f"no routing blockage on {' '.join(missing)}")
     inside = []
@@ -114,7 +116,7 @@ def check_keepout(block, settings):
             inside.append(inst.getName())
     if inside:
         faults.append(f"{len(inside)} instances inside, first {inside[0]}")
-    report("keepout", faults, f"{width:g} x {height:g} um at ({expected[0]:g}, {expected[1]:g}), blocked on every layer, empty")
+    report("keepout", faults, f"{width:g} x {height:g} um at ({expected[0]:g}, {expected[1]:g}), blocked on every signal layer, empty")
     return expected
 
 

@@ -31,3 +31,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_histogram_updates_per_crossing"
 min = 6.0
+
+# Outline at 52% utilization, added at RTL freeze: 1,064 x 1,064 um. The routed standard-cell area of the frozen RTL,
+# 412,337 um2, fills 51.8% of this outline's free core (core less the two SRAM footprints); 1,062 um fills 52.2%.
+[[goal]]
+figure = "die_area_um2"
+max = 1132096.0

@@ -93,3 +93,10 @@ min = 96.0
 [[goal]]
 figure = "bench_histogram_updates_per_crossing"
 min = 6.0
+
+# Die outline from the 52% partition outline, added at RTL freeze: 2,188 x 2,818 um, two 1,064 um partitions with the
+# 40 um channel and 10 um west and east margins across, and two partitions with the 640 um spine and 25 um strip
+# margins up. The monitor keep-out, 670 x 460 um, is 5.0% of it.
+[[goal]]
+figure = "die_area_um2"
+max = 6165784.0

@@ -38,7 +38,7 @@ export VERILOG_TOP_PARAMS = DELAY_DEPTH $(DELAY_DEPTH)
 endif
 
 # Floorplan
-export PARTITION_SIZE ?= 1070
+export PARTITION_SIZE ?= 1064
 # Start the core on the site grid, 16 sites in and 2 rows up, and end it on a whole number of sites and rows
 CORE_X0 = 7.68
 CORE_Y0 = 7.56
@@ -49,8 +49,12 @@ export CORE_AREA = $(CORE_X0) $(CORE_Y0) $(CORE_X1) $(CORE_Y1)
 export MAX_UTILIZATION_PCT = 52
 export AREA_GROWTH = 1.2
 export SRAM_CHANNEL_UM = 90
-export PIN_ZONE_X = 890 1060
-export CLOCK_PIN_X = 975
+# The inner-edge pin zone is 170 um wide and ends 10 um from the east edge, with the clock pin in its middle
+PIN_ZONE_WIDTH_UM = 170
+PIN_ZONE_EAST_GAP_UM = 10
+export PIN_ZONE_X = $(shell echo "$(PARTITION_SIZE) - $(PIN_ZONE_EAST_GAP_UM) - $(PIN_ZONE_WIDTH_UM)" | bc) \
+  $(shell echo "$(PARTITION_SIZE) - $(PIN_ZONE_EAST_GAP_UM)" | bc)
+export CLOCK_PIN_X = $(shell echo "$(PARTITION_SIZE) - $(PIN_ZONE_EAST_GAP_UM) - $(PIN_ZONE_WIDTH_UM) / 2" | bc)
 export MAKE_TRACKS = $(PARTITION_FLOW)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(PARTITION_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(PARTITION_FLOW)/pins.tcl

@@ -92,13 +92,14 @@ export CAP_MARGIN = 25
 
 # Clock tree
 # The H-tree is built by script and the tree builder runs only below its centre, on the nets that htree.tcl names.
-# The west arms stand 100 um from the keep-out at the partitions' clock pin, 0.12 um less at the pin's centre line.
+# The west arms run down the partitions' clock pin, 97 um east of the keep-out at the 1,064 um outline, and the
+# build stops if an outline change brings them within 90 um.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
 export HTREE_BUFFER = sg13g2_buf_16
 export HTREE_TAP_BUFFER = sg13g2_buf_8
 export HTREE_SEGMENT_UM = 600
 export HTREE_TAP_INSET_UM = 10
-export HTREE_KEEPOUT_CLEARANCE_UM = 99.5
+export HTREE_KEEPOUT_CLEARANCE_UM = 90
 export TOP_DELAY_BUFFER = sg13g2_buf_4
 export TOP_DELAY_STAGES = 4
 export CTS_CLUSTER_SIZE = 8
@@ -122,12 +123,12 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Post-route repair
-# The repair reads the nominal extraction, where sign-off takes 1.12 times its capacitance at the slow corner and
-# 0.88 times at the fast corner, so it keeps margins.
-export ECO_SLEW_MARGIN = 20
-export ECO_CAP_MARGIN = 20
-export ECO_SETUP_MARGIN = 0.1
-export ECO_HOLD_MARGIN = 0.05
+# The repair reads each corner's extraction as sign-off makes it. The margins cover the new nets, which it can only
+# estimate, and the typical corner, which it does not load.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03
 export ECO_SPLIT_BUFFER = sg13g2_buf_4
 # A register clock pin slower than this at the slow corner gets its own buffer. It keeps such a pin about 20 ps
 # under sign-off's 150 ps at the typical corner, where the slew is about 0.85 times the slow corner's.

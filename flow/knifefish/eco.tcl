@@ -15,12 +15,11 @@ set corners {slow fast}
 set block [ord::get_db_block]
 set eco_dir $::env(RESULTS_DIR)
 
-# Annotate both corners with the final report's extraction
-# Extracting in this session is avoided, because the detailed router then read some kept wires as diagonal
-# (DRT-1010) and stopped.
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SOURCE_SPEF)
-}
+# Annotate each corner with its own extraction
+# The extraction is made in a session of its own, because the detailed router here then read some kept wires as
+# diagonal (DRT-1010) and stopped.
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
 
 # Count the slew and capacitance violators over both corners
 # The fanout count is left out, since sta::max_fanout_violation_count crashes on this database.

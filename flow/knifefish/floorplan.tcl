@@ -17,9 +17,11 @@ puts "Floorplan: die $die_width x $die_height um, keep-out at ($keepout_x, $keep
 # Keep cells out of it
 odb::dbBlockage_create $block {*}$keepout
 
-# Keep wires out of it on every routing layer
+# Keep signal wires out of it
+# TopMetal2 stays open, so that the supply straps run across it to the die edges.
+set top_signal_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
 foreach layer [[ord::get_db_tech] getLayers] {
-  if { [$layer getType] eq "ROUTING" } {
+  if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [$top_signal_layer getRoutingLevel] } {
     odb::dbObstruction_create $block $layer {*}$keepout
     puts "Floorplan: keep-out blocks [$layer getName]"
   }

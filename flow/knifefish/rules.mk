@@ -39,8 +39,8 @@ $(ABSTRACT_NETLIST): $(wildcard rtl/channel_partition.sv)
 	  delete channel_partition/c:*; opt_clean -purge; select channel_partition; write_verilog -noattr -selected $@"
 
 # Partition LEF and one Liberty view a corner, each in a session of its own
-# A temporary view without a partition database takes the intended 1,070 um outline.
-ABSTRACT_OUTLINE_UM = 1070
+# A temporary view without a partition database takes the partition flow's outline.
+ABSTRACT_OUTLINE_UM = $(shell awk '$$2 == "PARTITION_SIZE" { print $$NF }' flow/channel_partition/config.mk)
 
 partition-abstract: $(PARTITION_ABSTRACT)/channel_partition.lef
 
@@ -122,20 +122,56 @@ TOP_ECO_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CO
 top-eco: top-final
 	$(MAKE) $(TOP_ECO)/results/6_final.gds
 
-$(TOP_ECO)/results/6_final.gds: $(TOP_BUILD)/results/6_final.gds flow/knifefish/eco.tcl
+$(TOP_ECO)/results/6_final.gds: $(TOP_BUILD)/results/6_final.gds flow/knifefish/eco.tcl \
+  flow/knifefish/corner_extraction.tcl
 	$(MAKE) top-do-eco
 
-top-do-eco:
+# Extract the routed top the way sign-off does, and scale each corner's wire capacitance by sign-off's spread
+TOP_EXTRACTION = $(TOP_ECO)/extraction
+TOP_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+top-corner-extraction:
+	mkdir -p $(TOP_EXTRACTION)
+	EXTRACTION_DB=$(TOP_BUILD)/results/6_final.odb EXTRACTION_RULES=$(TOP_RCX_RULES) \
+	  EXTRACTION_TECH_LEF=$(KIT_VIEWS)/lef/sg13g2_tech.lef EXTRACTION_SPEF=$(TOP_EXTRACTION)/nominal.spef \
+	  nice -n 10 openroad -no_init -exit -threads $(TOP_THREADS) flow/knifefish/corner_extraction.tcl \
+	  -log $(TOP_EXTRACTION)/extraction.log
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(TOP_EXTRACTION)/nominal.spef > $(TOP_EXTRACTION)/slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(TOP_EXTRACTION)/nominal.spef > $(TOP_EXTRACTION)/fast.spef
+	grep -q '^\*C_UNIT 1.12 PF' $(TOP_EXTRACTION)/slow.spef && grep -q '^\*C_UNIT 0.88 PF' $(TOP_EXTRACTION)/fast.spef
+
+top-do-eco: top-corner-extraction
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(abspath flow/knifefish/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
 	  ECO_SOURCE_DB=$(TOP_BUILD)/results/6_final.odb ECO_SOURCE_SDC=$(TOP_BUILD)/results/6_final.sdc \
-	  ECO_SOURCE_SPEF=$(TOP_BUILD)/results/6_final.spef
+	  ECO_SLOW_SPEF=$(TOP_EXTRACTION)/slow.spef ECO_FAST_SPEF=$(TOP_EXTRACTION)/fast.spef
 	$(TOP_ECO_FLOW) do-6_report do-gds
 	@grep "^ECO:" $(TOP_ECO)/logs/7_eco.log
 	@echo "top-eco: layout in $(TOP_ECO)/results/6_final.gds"
 
 top-signoff: top-eco
 	signoff run signoff/knifefish.toml -j $(TOP_THREADS) --out build/signoff/knifefish -D partition_views=$(TOP_PARTITION_VIEWS)
+
+# Supply feed points for signoff/knifefish.toml, from the top's floorplan
+TOP_POWER_DB = $(TOP_BUILD)/results/2_floorplan.odb
+POWER_SOURCES = POWER_EDGE_GAP_UM=10 nice -n 10 openroad -no_init -no_splash -exit scripts/power_sources.tcl
+.PHONY: top-power-sources top-power-sources-check top-power-sources-fail
+
+top-power-sources: top-floorplan
+	TOP_DB=$(TOP_POWER_DB) $(POWER_SOURCES) > $(TOP_BUILD)/power_sources.log 2>&1 || { cat $(TOP_BUILD)/power_sources.log; exit 1; }
+	sed -n '/^\[power\]/,$$p' $(TOP_BUILD)/power_sources.log > $(TOP_BUILD)/power_sources.toml
+	@echo "top-power-sources: table in $(TOP_BUILD)/power_sources.toml"
+
+# Show that the feed points in the sign-off configuration are the floorplan's
+top-power-sources-check: top-power-sources
+	sed -n '/^\[power\]/,$$p' signoff/knifefish.toml | diff - $(TOP_BUILD)/power_sources.toml
+	@echo "top-power-sources-check: the feed points match the floorplan"
+
+# Show that a TopMetal2 line that stops inside the die is refused
+top-power-sources-fail: top-floorplan
+	TOP_DB=$(TOP_POWER_DB) CUT_DB=$(TOP_BUILD)/power_cut_strap.odb nice -n 10 openroad -no_init -no_splash -exit \
+	  tests/cases/power_cut_strap.tcl > $(TOP_BUILD)/power_cut_strap.log 2>&1
+	! TOP_DB=$(TOP_BUILD)/power_cut_strap.odb $(POWER_SOURCES) > $(TOP_BUILD)/power_sources_fail.log 2>&1
+	grep "CHECK FAIL power_sources: 1 TopMetal2 ends" $(TOP_BUILD)/power_sources_fail.log
 
 # Check the placed top against the floorplan settings
 top-check-floorplan: top-place
