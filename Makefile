@@ -144,7 +144,7 @@ partition-clean:
 # project's own checks run. make -k carries on past a failed step, so that every miss is reported in one run.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-partition signoff-top signoff-own-checks handoff
+.PHONY: signoff signoff-partition signoff-top signoff-own-checks
 
 signoff:
 	$(MAKE) -k signoff-partition signoff-top signoff-own-checks
@@ -156,26 +156,14 @@ signoff-top: partition-views
 	$(MAKE) top-eco
 	signoff run signoff/knifefish.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/knifefish
 
+# Flat timing and the tap check read sign-off's extraction of each corner, which the sign-off runs above leave.
+SIGNOFF_EXTRACTION = FLAT_TOP_SPEF=build/signoff/knifefish/parasitics/%.spef \
+  FLAT_PARTITION_SPEF=build/signoff/channel_partition/parasitics/%.spef \
+  TARGETS_TOP_SPEF=build/signoff/knifefish/parasitics/%.spef
+
 signoff-own-checks: partition-views
-	$(MAKE) -k scan-check scan-check-fail xcheck xcheck-fail targets targets-fail
-
-# Hand-off views of both levels
-HANDOFF = build/handoff
-TOP_RESULTS = build/knifefish/eco/results
-
-handoff: partition-views
-	mkdir -p $(HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/knifefish.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/knifefish.v
-	cp build/signoff/knifefish/parasitics/slow_1p08V_125C.spef $(HANDOFF)/knifefish_slow.spef
-	cp build/signoff/knifefish/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/knifefish_fast.spef
-	cp constraints/knifefish_func.sdc constraints/knifefish_shift.sdc $(HANDOFF)/
-	TOP_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF)/knifefish.lef \
-		openroad -no_init -threads 2 -exit flow/knifefish/abstract.tcl
-	cp $(PARTITION_VIEWS)/$(PARTITION).gds $(PARTITION_VIEWS)/$(PARTITION).lef $(PARTITION_VIEWS)/$(PARTITION).v \
-		$(PARTITION_VIEWS)/$(PARTITION).spef $(PARTITION_VIEWS)/$(PARTITION)_*.lib $(HANDOFF)/
-	cp constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_shift.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
+	$(MAKE) -k scan-check scan-check-fail xcheck xcheck-fail targets targets-fail top-power-sources-check \
+	  top-power-sources-fail $(SIGNOFF_EXTRACTION)
 
 # Layout pictures for runs/, made by scripts/layout_picture.py from each level's GDS
 KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -214,7 +202,7 @@ test-function-top:
 test-flow:
 	$(MAKE) ci-partition
 	$(MAKE) scan-check-partition scan-check-fail SCAN_PARTITION_STAGE=3_3_place_gp
-	$(MAKE) top-check-floorplan top-check-floorplan-fails top-early
+	$(MAKE) top-check-floorplan top-check-floorplan-fails top-early top-power-sources-check top-power-sources-fail
 	$(MAKE) scan-check-top SCAN_PARTITION_STAGE=3_3_place_gp SCAN_TOP_STAGE=3_place
 
 test-xcheck:

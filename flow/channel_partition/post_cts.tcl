@@ -64,7 +64,8 @@ report_clock_tree $corners $srams 99 99 -99 99
 
 # Build the read-clock lead
 # The tree builder balances A_CLK with B_CLK. Give each A_CLK a buffer of its own, and feed that buffer from the
-# lowest level of the tree above its leaf that makes A_CLK at least READ_CLOCK_LEAD ahead of B_CLK at the slow corner.
+# level of the tree above its leaf whose lead at the slow corner comes nearest READ_CLOCK_LEAD. The levels are 0.1 to
+# 0.2 ns apart, and the first level past the target gave one SRAM 0.555 ns here, which routing took to 0.743 ns.
 set lead_target $::env(READ_CLOCK_LEAD)
 foreach sram $srams {
   set macro [$block findInst $sram]
@@ -82,7 +83,10 @@ foreach sram $srams {
   # Climb the tree one level at a time
   set source_net $leaf_net
   set lead -99
+  set below_net ""
   while {$lead < $lead_target} {
+    set below_net $source_net
+    set below_lead $lead
     set driver [$source_net getFirstOutput]
     if {$driver eq "NULL"} {
       puts "Clocks: $sram A_CLK reaches the clock port with a lead of [format %.3f $lead] ns"
@@ -98,6 +102,15 @@ foreach sram $srams {
     estimate_parasitics -placement
     set lead [expr {[clock_arrival $sram/B_CLK slow max] - [clock_arrival $sram/A_CLK slow max]}]
     puts [format "Clocks: %s A_CLK from net %s, lead %.3f ns" $sram [$source_net getName] $lead]
+  }
+
+  # Step back a level where that one comes nearer the target
+  if {$below_net ne "" && $below_net ne $leaf_net && $lead_target - $below_lead < $lead - $lead_target} {
+    $buffer_input disconnect
+    $buffer_input connect $below_net
+    estimate_parasitics -placement
+    set lead [expr {[clock_arrival $sram/B_CLK slow max] - [clock_arrival $sram/A_CLK slow max]}]
+    puts [format "Clocks: %s A_CLK back on net %s, lead %.3f ns" $sram [$below_net getName] $lead]
   }
 }
 

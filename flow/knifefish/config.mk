@@ -83,6 +83,8 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.55
+# Each ring SRAM's read registers stand in two rows at least 10 um from its pin row
+export READ_REGISTER_GAP_UM = 10
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
 # Repair slew and capacitance with wide margins, here and at global routing. The first routed top read up to 1.8
 # times the global-route estimate of wire capacitance on nets that go round the SRAM block, and missed the slew limit

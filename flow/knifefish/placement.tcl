@@ -128,3 +128,67 @@ foreach inst [lsort -command compare_instance_names $crossing_registers] {
 }
 puts [format "Placement: %d clk registers of the bridge and the main reset in %d rows from (%.2f, %.2f)" [llength $crossing_registers] \
   [expr {$row_index + 1}] $block_west [lindex $crossing_rows 0 0]]
+
+# Place the registers that sample each ring SRAM's outputs beside its pin row
+# The SRAM access takes 6.8 ns of the 8.3 ns cycle at the slow corner, while each of these registers has most of a
+# cycle to reach the DAQ buffer. Left free, global placement pulled them towards the DAQ buffer, above or below the
+# SRAM rows, and the global router then took some SRAM outputs round the whole block. Each register goes under its
+# own pin in the middle channel, set back from the pin row so that the SRAM's pins keep their access, in two rows that
+# take alternate bits. They are fixed like the output registers, and an exclusive fence on the
+# global placer diverged (GPL-0304).
+set read_gap $::env(READ_REGISTER_GAP_UM)
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set placed_reads 0
+foreach sram [instances_of_master RM_IHPSG13_1P_512x32_c2_bm_bist] {
+  set macro [$sram getBBox]
+  set reads {}
+  foreach iterm [$sram getITerms] {
+    if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set pin_low [expr {[$pin yMin] < ([$macro yMin] + [$macro yMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if { [$load isInputSignal] && [[$inst getMaster] isSequential] } {
+        lappend reads [list $pin_x $inst]
+      }
+    }
+  }
+  if { [llength $reads] != 32 } {
+    utl::error FLW 903 "Placement: [$sram getName] drives [llength $reads] registers, expected 32"
+  }
+
+  # Take the two rows nearest the pin row, past the gap
+  if { $pin_low } {
+    set first_y [expr {$core_y + floor(([ord::dbu_to_microns [$macro yMin]] - $read_gap - $core_y) / $row_height - 1) * $row_height}]
+    set row_ys [list $first_y [expr {$first_y - $row_height}]]
+  } else {
+    set first_y [expr {$core_y + ceil(([ord::dbu_to_microns [$macro yMax]] + $read_gap - $core_y) / $row_height) * $row_height}]
+    set row_ys [list $first_y [expr {$first_y + $row_height}]]
+  }
+  set index 0
+  set row_ends [list -1e9 -1e9]
+  foreach entry [lsort -real -index 0 $reads] {
+    lassign $entry pin_x inst
+    set row_index [expr {$index % 2}]
+    set row_y [lindex $row_ys $row_index]
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set x [expr {max(round(($pin_x - $width / 2.0) / $site_width) * $site_width, [lindex $row_ends $row_index])}]
+    foreach row [$block getRows] {
+      if { abs([ord::dbu_to_microns [[$row getBBox] yMin]] - $row_y) < 0.01 } {
+        $inst setOrient [$row getOrient]
+        break
+      }
+    }
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
+    $inst setPlacementStatus FIRM
+    lset row_ends $row_index [expr {$x + $width + $site_width}]
+    incr index
+  }
+  incr placed_reads $index
+  puts [format "Placement: 32 read registers of %s in rows at y = %.2f and %.2f" [$sram getName] {*}$row_ys]
+}
+puts "Placement: $placed_reads ring read registers placed under their SRAM pins"

@@ -30,7 +30,8 @@ set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
-set spef $::env(TOP_SPEF)
+# A SPEF path may hold % for the kit's corner name (slow_1p08V_125C), so that each corner reads its own extraction.
+set spef [string map [list % [string map {sg13g2_stdcell_ ""} $cell_library]] $::env(TOP_SPEF)]
 if {$spef ne ""} {
   require_file $name $spef "top SPEF"
   read_spef $spef
