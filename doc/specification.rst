@@ -442,26 +442,96 @@ interface, Resets.
 Clocking
 --------
 
-A scripted H-tree carries ``clk`` from the west port at (0, 1690), in the
-upper spine channel, along Metal5 to (1540, 1690) and down TopMetal1 to the
-centre at (1540, 1415). From the centre a Metal5 bar runs to x = 985 and
-x = 2095, and TopMetal1 arms run up and down to the four partition clock
-pins at (985, 1735), (2095, 1735), (985, 1095) and (2095, 1095). Every branch
-from the centre is 555 + 320 = 875 um with the same buffers, so the taps
-arrive within 100 ps. The west arms pass 100 um clear of the keep-out. The
-top's own registers and SRAMs get a tree from the centre buffer, balanced to
-the mean arrival of the partition registers.
+A scripted H-tree (``flow/knifefish/htree.tcl``) carries ``clk`` from the
+west port to one tap buffer per partition. The script finds the four
+partition clock pins in the placed top, takes the centre midway between
+them and places every buffer at a planned point, so the whole tree follows
+from the outline. At the 1,064 um partition outline the points are these:
 
-==========================================  ============  ========================================
-Budget                                      Target        First estimate, slow corner
-==========================================  ============  ========================================
-Insertion to any flip-flop or SRAM          5.1 ns        Feed 0.8, H 0.4, partition tree 1.8 ns,
-                                                          3.0 ns mean
-Tap spread                                  100 ps        Matched branches of 875 um
-Port registers from the mean arrival        300 ps        500 ps where an SRAM is on the path
-Skew over all sinks                         0.8 ns
-SRAM read clocks                            0.4 ns ahead  About 2.6 ns
-==========================================  ============  ========================================
+* The partition clock pin is at the middle of the inner-edge pin zone, at
+  x = 1,064 - 10 - 170 / 2 = 969 in the partition frame. In the die the
+  pins are at x = 10 + 969 = 979 and 1,114 + 969 = 2,083, on the
+  partitions' inner edges at y = 1,729 and 1,089.
+* The centre is at ((979 + 2,083) / 2, (1,729 + 1,089) / 2) = (1,531,
+  1,409), on the die's midline.
+* The ``clk`` port is at (0, 1,684) on Metal5, in the upper spine channel
+  midway between the keep-out's top edge at 1,639 and the north partitions
+  at 1,729.
+
+==========  ==============================  ===========  =========  ===========================================
+Segment     From and to (um)                Length (um)  Layer      Driving buffers
+==========  ==============================  ===========  =========  ===========================================
+Feed        (0, 1,684) to (1,531, 1,684)    1,531        Metal5     ``htree_port`` 2 um inside the core's west
+                                                                    edge, ``htree_feed_1`` and ``htree_feed_2``
+                                                                    at x = 510 and 1,021, ``sg13g2_buf_16``
+Drop        (1,531, 1,684) to the centre    275          TopMetal1  ``htree_corner``, ``sg13g2_buf_16``
+Bar         Centre to x = 979 and 2,083     552 each     Metal5     ``htree_centre``, ``sg13g2_buf_16``
+Arms        From the bar up to y = 1,729    320 each     TopMetal1  ``htree_arm_west`` and ``htree_arm_east``,
+            and down to y = 1,089                                   ``sg13g2_buf_16``
+Tap nets    Tap buffer to the clock pin     10           Signal     ``htree_tap_0`` to ``htree_tap_3``,
+                                                         layers     ``sg13g2_buf_8``
+==========  ==============================  ===========  =========  ===========================================
+
+The feed is cut into ceil(1,531 / 600) = 3 segments of about 510 um, at
+most ``HTREE_SEGMENT_UM`` = 600 um each. Every branch from the centre is
+552 + 320 = 872 um with one ``sg13g2_buf_16`` and one ``sg13g2_buf_8``, so
+the four taps match by construction. Each tap buffer stands
+``HTREE_TAP_INSET_UM`` = 10 um inside the spine from its pin, a row clear
+of the partition's halo, and its net reaches the pin on the signal layers.
+From the port to a partition pin the edge passes seven buffers and about
+2,680 um of wire.
+
+The trunk, which is every net from the port to the arm buffers, has a
+non-default rule of twice the width and twice the spacing, which gives
+0.4 um and 0.42 um on Metal5 and 3.28 um and 3.28 um on TopMetal1. It is routed alone on
+those two layers before the other nets, and its buffers and nets are kept
+from timing repair.
+
+The west arms run at x = 979 and the keep-out's east edge is at
+2,188 / 4 + 670 / 2 = 882, so the arms, and the west end of the bar, pass
+97 um clear of it. The feed runs 45 um above it. The script stops the build
+if a change of outline brings the arms within ``HTREE_KEEPOUT_CLEARANCE_UM``
+= 90 um of the keep-out.
+
+The top's own registers and SRAMs hang from the centre buffer through a
+line of ``sg13g2_buf_4`` (``TOP_DELAY_STAGES`` = 4 to start), which
+``flow/knifefish/post_cts.tcl`` trims a stage at a time until the top
+registers' mean arrival matches the partitions'. The partitions' mean is
+taken as the tap arrival plus the partition's insertion from its slow
+Liberty view. The tree builder makes the top's trees below the line.
+
+The tap arrivals below are from run T5 (commit d803e30), which was built at
+the 1,070 um outline with the same script. They are late arrivals at the
+partition clock pins from the ``clk`` port, with the 5% late derate,
+measured by ``make target-clock-taps`` on the routed top.
+
+=========  ============================  ============================  ===========  ==========================
+Corner     Run T5, partitions 0 and 2    Run T5, partitions 1 and 3    Spread       Assumed by the partition
+                                                                                    constraints
+=========  ============================  ============================  ===========  ==========================
+Slow       1.081 ns                      1.087 ns                      6 ps         1.25 ns
+Typical    not measured                  not measured                               0.85 ns
+Fast       0.510 ns                      0.516 ns                      6 ps         0.65 ns
+=========  ============================  ============================  ===========  ==========================
+
+In run T5 the edge left the centre buffer 0.78 ns after the port at the
+slow corner, against the first estimate of 0.8 ns for the feed, and each
+branch took about 0.30 ns.
+
+==========================================  =====================  ==============================  ==============================
+Budget                                      Target                 First estimate, slow corner     Run T5
+==========================================  =====================  ==============================  ==============================
+Insertion to any flip-flop or SRAM          5.1 ns                 Feed 0.8, H 0.4, partition      2.820 ns, latest sink, flat
+                                                                   tree 1.8 ns, 3.0 ns mean        timing at the slow corner
+Tap spread                                  100 ps                 Matched branches of 872 um      6 ps at the slow and fast
+                                                                                                   corners
+Port registers from the mean arrival        300 ps (500 ps with                                    187 ps at the top, 189 ps in
+                                            an SRAM on the path)                                   the partition
+Skew over all sinks                         0.8 ns                                                 0.753 ns, flat timing at the
+                                                                                                   slow corner
+SRAM read clocks                            0.4 ns ahead           About 2.6 ns                    0.566 ns ahead at the
+                                                                                                   histogram SRAMs, slow corner
+==========================================  =====================  ==============================  ==============================
 
 Every chip port budget counts from the mean clock arrival at the registers,
 as the specification's limits define it, not from the edge at the ``clk``
@@ -621,14 +691,16 @@ After clock tree and repair (x 1.2)            396,000 um2
 Two SRAM footprints (685.49 x 219.77 um)       301,300 um2
 Free core needed (396,000 / 0.52)              761,538 um2
 Core needed                                    1,062,839 um2, 1,031 um square
-Outline with a 10 um core margin               1,051 um, chosen 1,070 um
-Free core at 1,070 um (1,050 um core)          801,200 um2
-Utilization at 1,070 um                        49.4%
+Outline with a 10 um core margin               1,051 um
+Outline at the 52% goal                        1,064 um
+Free core at 1,064 um (1,048 x 1,047 um core)  796,350 um2
+Utilization at 1,064 um, first estimate        49.7%
 =============================================  ==============================
 
-The outline is rounded up to 1,070 um so that it also holds the upper
-estimate of 407,000 um2 after tree and repair, which needs 1,061 um and runs
-at 50.8% in the 1,070 um outline. A 1,020 um outline would run at 56.7%.
+The first build used a 1,070 um outline and routed 412,337 um2 of standard
+cells, 50.9% of that outline's free core. The outline is therefore set to
+1,064 um, where the same area fills 51.8%. The next smaller outline on the
+site grid, 1,062 um, would run at 52.2%.
 
 Inside a partition, in its own frame with the inner edge at y = 0, the two
 SRAMs sit in the inner west corner. The lower one is flipped (MX) so that
@@ -644,27 +716,27 @@ Die
 ============================================  =====================================================
 Item                                          Size and place (um)
 ============================================  =====================================================
-Die                                           2,200 x 2,830 (6.226 mm2)
-Width                                         10 + 1,070 + 40 + 1,070 + 10 = 2,200
-Height                                        25 + 1,070 + 640 + 1,070 + 25 = 2,830
+Die                                           2,188 x 2,818 (6.166 mm2)
+Width                                         10 + 1,064 + 40 + 1,064 + 10 = 2,188
+Height                                        25 + 1,064 + 640 + 1,064 + 25 = 2,818
 Core                                          9.6 um inside the die edge
-``u_partition0``                              (10, 1735), R0
-``u_partition1``                              (1120, 1735), R0
+``u_partition0``                              (10, 1729), R0
+``u_partition1``                              (1114, 1729), R0
 ``u_partition2``                              (10, 25), MX
-``u_partition3``                              (1120, 25), MX
+``u_partition3``                              (1114, 25), MX
 Channel between west and east partitions      40
 Strip margins, north and south                25, two rows of port buffers
 Supply ring                                   two 2.5 um lines, 2 um outside the core
-Spine                                         y 1,095 to 1,735, 640 high
-Keep-out                                      670 x 460, x 215 to 885, y 1,185 to 1,645
+Spine                                         y 1,089 to 1,729, 640 high
+Keep-out                                      670 x 460, x 212 to 882, y 1,179 to 1,639
 Spine channels                                90 above and 90 below the keep-out
-Top SRAMs                                     2 x 2 block, 853 x 503 at x 1,140 to 1,993,
-                                              y 1,164 to 1,666
-East strip                                    x 1,993 to 2,200
+Top SRAMs                                     2 x 2 block, 853 x 503 at x 1,134 to 1,987,
+                                              y 1,158 to 1,661
+East strip                                    x 1,987 to 2,188
 ============================================  =====================================================
 
 The keep-out holds the dose and process monitor. It is 670 x 460 =
-308,200 um2, which is 4.95% of the die, centred at (550, 1415): on the
+308,200 um2, which is 5.0% of the die, centred at (547, 1409): on the
 midline and a quarter of the die width in from the west edge. It takes no
 cells and no signal wires. The spine height is the keep-out height plus two
 90 um channels. The 2 x 2 block of single-port SRAMs (416.64 x 191.34 um
@@ -674,7 +746,9 @@ with the pins of all four facing the 120 um middle channel.
 The AHB slave and the ``hclk`` domain sit in the spine west of the keep-out.
 The register bus and the calibration engine sit between the keep-out and the
 SRAM block, under the west pin zones. The level-1 ring logic sits in the
-SRAM block's middle channel, and the trigger and DAQ output registers sit in
+SRAM block's middle channel. The 128 registers that sample the SRAM outputs
+are fixed before placement in two rows under each bank's pin row, each under
+its own pin, at least 10 um from the SRAM edge. The trigger and DAQ output registers sit in
 the east strip next to their ports. The ``clk`` side of the AHB bridge and
 the main reset synchronizer are placed just east of the keep-out, next to the
 register bus. West of it they arrived 0.25 ns after the top's other registers.
@@ -705,14 +779,15 @@ Edge strips            ``edge_lo_out``, ``edge_hi_out``,      Inner-edge pin zon
                        ``edge_lo_in``, ``edge_hi_in``
 Bus                    ``bus_*`` (77 pins)                    Inner-edge pin zone
 Control                ``clk``, ``rst_n``, ``bx_crossing``,   Inner-edge pin zone, ``clk``
-                       scan (13 pins)                         at x = 975
+                       scan (13 pins)                         at x = 969
 =====================  =====================================  ===============================
 
-The inner-edge pin zone runs from x = 890 to 1,060 in the partition frame
-and holds 24 + 8 + 77 + 13 = 122 pins, an average pitch of 1.4 um on Metal2
-and Metal4. In the west placements the zone lies at die x 900 to 1,070, clear
-of the keep-out's east edge at 885 in both, so no net turns inside the
-channel that carries the clock feed.
+The inner-edge pin zone is 170 um wide and ends 10 um from the partition's
+east edge, from x = 884 to 1,054 in the partition frame at the 1,064 um
+outline, with ``clk`` in its middle. It holds 24 + 8 + 77 + 13 = 122 pins,
+an average pitch of 1.4 um on Metal2 and Metal4. In the west placements the
+zone lies at die x 894 to 1,064, clear of the keep-out's east edge at 882 in
+both, so no net turns inside the channel that carries the clock feed.
 
 At the die, strips enter the north and south edges above their partitions.
 AHB, clocks, ``bx_strobe``, ``l1a``, ``rst_n`` and the scan inputs enter the
@@ -730,10 +805,15 @@ TopMetal1. The top routes to TopMetal1 and carries power on TopMetal2.
 Power
 -----
 
-The top's TopMetal2 straps are fed at their ends on the west and east die
-edges and connect to each partition's TopMetal1 grid. The supply ring is fed
-at the ends of its north and south lines too, and through the straps that
-cross its west and east lines. TopMetal2 lines wider
+The chip's supply reaches this block only at its west and east die edges.
+The top's TopMetal2 straps, 8 um wide at a 60 um pitch, run the whole die
+width, across the monitor keep-out too, since the keep-out excludes cells
+and signal wires but not supply, and each is fed at both of its ends. They
+connect to each partition's TopMetal1 grid. The supply ring is fed at the
+ends of its north and south lines too, and through the straps that cross
+its west and east lines. ``scripts/power_sources.tcl`` writes the feed
+points of the sign-off configuration from the floorplan and stops on any
+strap end more than 10 um from a die edge. TopMetal2 lines wider
 than 5 um keep 5 um of space where they run side by side for more than
 50 um (the kit's TM2.bR), in straps and rings alike.
 

@@ -194,7 +194,8 @@ $(TARGETS_BUILD)/knifefish/%.spef: $(TARGETS_TOP_RESULTS)/%.odb
 flat-views: $(filter $(TARGETS_BUILD)/%,$(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF))
 
 # Flat timing, one mode and corner a session
-# The slow functional session also measures the clk insertion delay and skew at every flip-flop and SRAM.
+# The slow functional session also measures the clk insertion delay and skew at every flip-flop and SRAM. Each
+# session writes the worst path of every path group beside its log.
 flat-timing:
 	-@$(MAKE) --no-print-directory flat-views
 	@mkdir -p $(TARGETS_BUILD)/flat
@@ -204,11 +205,13 @@ flat-timing:
 	    limits="INSERTION_LIMIT_NS=$(TARGET_INSERTION_NS) SKEW_LIMIT_NS=$(TARGET_SKEW_NS)"; fi; \
 	  echo "flat-timing: $$mode at the $$corner corner, log in $(TARGETS_BUILD)/flat/$${mode}_$$corner.log"; \
 	  env $(FLAT_FILES) $$limits FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(abspath constraints)/knifefish_$$mode.sdc \
+	    FLAT_GROUP_REPORT=$(TARGETS_BUILD)/flat/$${mode}_$${corner}_groups.rpt \
 	    $(TARGETS_STA) scripts/flat_timing.tcl > $(TARGETS_BUILD)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(Flat timing|CHECK)" $(TARGETS_BUILD)/flat/$${mode}_$$corner.log || status=1; \
 	done; exit $$status
 
-# Show that flat timing fails without a netlist or a SPEF
+# Show that flat timing fails without a netlist or a SPEF, and on a path group left without a timed path
+# The trigger outputs lose their output delays in a copy of the functional constraints.
 flat-timing-fail:
 	-@$(MAKE) --no-print-directory flat-views
 	@mkdir -p $(TARGETS_BUILD)/fail
@@ -219,13 +222,19 @@ flat-timing-fail:
 	  grep "CHECK FAIL flat_timing_func_slow: no .* at '$(TARGETS_BUILD)/fail/missing'" $(TARGETS_BUILD)/fail/flat_$$missing.log \
 	    || exit 1; \
 	done
+	grep -v 'trigger_outputs$$' constraints/knifefish_func.sdc > $(TARGETS_BUILD)/fail/flat_no_trigger_budget.sdc
+	! env $(FLAT_FILES) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$(TARGETS_BUILD)/fail/flat_no_trigger_budget.sdc \
+	  FLAT_GROUP_REPORT=$(TARGETS_BUILD)/fail/flat_groups.rpt $(TARGETS_STA) scripts/flat_timing.tcl \
+	  > $(TARGETS_BUILD)/fail/flat_groups.log 2>&1
+	grep "CHECK FAIL flat_groups_func_slow: no timed path in trigger_outputs against" $(TARGETS_BUILD)/fail/flat_groups.log
 
 # Show that the insertion delay and skew checks fail on limits below the built tree's
 flat-clock-fail:
 	-@$(MAKE) --no-print-directory flat-views
 	@mkdir -p $(TARGETS_BUILD)/fail
 	! env $(FLAT_FILES) INSERTION_LIMIT_NS=0.5 SKEW_LIMIT_NS=0.01 FLAT_MODE=func FLAT_CORNER=slow \
-	  FLAT_SDC=$(abspath constraints/knifefish_func.sdc) $(TARGETS_STA) scripts/flat_timing.tcl > $(TARGETS_BUILD)/fail/flat_clock.log 2>&1
+	  FLAT_SDC=$(abspath constraints/knifefish_func.sdc) FLAT_GROUP_REPORT=$(TARGETS_BUILD)/fail/flat_clock_groups.rpt \
+	  $(TARGETS_STA) scripts/flat_timing.tcl > $(TARGETS_BUILD)/fail/flat_clock.log 2>&1
 	grep "CHECK FAIL insertion_delay: .* against at most 0.5 ns" $(TARGETS_BUILD)/fail/flat_clock.log
 	grep "CHECK FAIL clock_skew: .* against at most 0.01 ns" $(TARGETS_BUILD)/fail/flat_clock.log
 

@@ -34,6 +34,10 @@ dict for {what path} $inputs {
   require_file $name $path $what
   puts "Flat timing: $what $path"
 }
+set group_report [expr {[info exists ::env(FLAT_GROUP_REPORT)] ? $::env(FLAT_GROUP_REPORT) : ""}]
+if {$group_report eq "" || ![file isdirectory [file dirname $group_report]]} {
+  cannot_run $name "no folder for the group report at '$group_report'"
+}
 
 # Read the cells and SRAMs
 define_corners $corner
@@ -146,6 +150,106 @@ judge $name [expr {$setup_wns < 0 || $hold_wns < 0}] \
   [format "setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $setup_wns $setup_tns $hold_wns $hold_tns] \
   "no negative slack"
 
+# Sort the partition pins into edge strips, outputs and inputs from the top
+set partition_inputs {}
+set partition_outputs {}
+set edge_outputs {}
+foreach pin [get_pins -of_objects [get_cells $partitions]] {
+  set port [lindex [split [get_full_name $pin] /] end]
+  if {[regexp {^edge_(lo|hi)_out} $port]} {
+    lappend edge_outputs $pin
+  } elseif {[get_property $pin direction] eq "output"} {
+    lappend partition_outputs $pin
+  } elseif {![regexp {^(strip_|edge_|clk$)} $port]} {
+    lappend partition_inputs $pin
+  }
+}
+
+# Name the path groups
+# Each group is a list of path filters for find_timing_paths, and its worst path is the worst of them. The bridge
+# crossings have no hold check (set_false_path -hold between the clocks), so they keep their max delay at both
+# corners.
+set path_groups [dict create \
+  strip_inputs [list [list -from [get_ports -quiet {strip_hit[*] strip_phase[*]}]]] \
+  partition_to_top [list [list -through $partition_outputs]] \
+  top_to_partition [list [list -through $partition_inputs]] \
+  edge_strips [list [list -through $edge_outputs]] \
+  bridge_crossings [list [list -from [get_clocks -quiet clk] -to [get_clocks -quiet hclk]] \
+    [list -from [get_clocks -quiet hclk] -to [get_clocks -quiet clk]]] \
+  ring_reads [list [list -through [get_pins -quiet {u_l1_ring/g_bank*.u_ram/u_macro/A_DOUT*}]]] \
+  trigger_outputs [list [list -to [get_ports -quiet {trig_data[*] trig_valid trig_first}]]] \
+  daq_outputs [list [list -to [get_ports -quiet {daq_data[*] daq_valid daq_last}]]] \
+  ahb_outputs [list [list -to [get_ports -quiet {hrdata[*] hreadyout hresp}]]]]
+
+# Report the worst path of each group, and fail a group that finds no pin or no timed path
+# A search frees the paths of the one before, so the worst filter of a group is searched again for its report.
+set check [dict get {slow setup fast hold} $corner]
+set report_options {-format full_clock_expanded -fields {slew capacitance fanout input_pins} -digits 3}
+sta::parse_report_path_options report_checks report_options full 0
+close [open $group_report w]
+proc worst_path {delay filter} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay {*}$filter -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+set empty_groups {}
+set worst_group ""
+foreach {group filters} $path_groups {
+  set delay [expr {$check eq "setup" || $group eq "bridge_crossings" ? "max" : "min"}]
+  set label [expr {$group eq "bridge_crossings" ? "max delay" : $check}]
+  set worst_filter ""
+  set no_objects 0
+  foreach filter $filters {
+    foreach {option objects} $filter {
+      if {![llength $objects]} {
+        set no_objects 1
+      }
+    }
+    if {$no_objects} {
+      break
+    }
+    set path [worst_path $delay $filter]
+    if {$path ne "" && ($worst_filter eq "" || [get_property $path slack] < $slack)} {
+      set worst_filter $filter
+      set slack [get_property $path slack]
+    }
+  }
+  if {$no_objects || $worst_filter eq ""} {
+    set reason [expr {$no_objects ? "matches no pin, port or clock" : "has no timed path"}]
+    puts "Flat timing: $mode $corner group $group $label $reason"
+    lappend empty_groups $group
+    continue
+  }
+  set path [worst_path $delay $worst_filter]
+  set slack [get_property $path slack]
+  puts [format "Flat timing: %s %s group %s %s slack %.3f ns, endpoint %s, startpoint %s" $mode $corner $group $label \
+    $slack [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  if {$worst_group eq "" || $slack < $worst_slack} {
+    set worst_group $group
+    set worst_slack $slack
+    set worst_label $label
+  }
+  sta::redirect_file_append_begin $group_report
+  puts "Group $group, $mode mode, $corner corner, $label"
+  sta::report_path_ends [list $path]
+  puts ""
+  sta::redirect_file_end
+}
+puts "Flat timing: worst path of each group in $group_report"
+
+set group_count [dict size $path_groups]
+if {[llength $empty_groups]} {
+  set figure "no timed path in [join $empty_groups {, }]"
+} else {
+  set figure [format "%d groups timed, worst slack %.3f ns (%s) in %s" $group_count $worst_slack $worst_label \
+    $worst_group]
+}
+judge flat_groups_${mode}_$corner [llength $empty_groups] $figure "a timed path in each of $group_count groups"
+
 # Measure insertion and skew of clk at every flip-flop and SRAM
 # A clock gate's clock pin is left out, because it passes the clock on rather than taking it.
 if {[info exists ::env(INSERTION_LIMIT_NS)] && $::env(INSERTION_LIMIT_NS) ne ""} {
@@ -164,10 +268,19 @@ if {[info exists ::env(INSERTION_LIMIT_NS)] && $::env(INSERTION_LIMIT_NS) ne ""}
       incr gates
       continue
     }
+    set sink [get_full_name $pin]
+    set level [expr {[regexp {^u_partition\d+/} $sink] ? "partition" : "top"}]
     if {[string match RM_IHPSG13_* [get_property $instance ref_name]]} {
       incr macro_pins
+      if {$level eq "top" && [string match {u_l1_ring/g_bank*.u_ram/u_macro/*} $sink]} {
+        set kind "ring SRAM"
+      } else {
+        set kind "$level SRAM"
+      }
+    } else {
+      set kind "$level flop"
     }
-    lappend arrivals [list [get_full_name $pin] [clock_arrival [get_full_name $pin] $corner max]]
+    lappend arrivals [list $sink [clock_arrival $sink $corner max] $kind]
   }
   if {![llength $arrivals]} {
     cannot_run insertion_delay "no flip-flop or SRAM clock pin on clk"
@@ -199,6 +312,58 @@ if {[info exists ::env(INSERTION_LIMIT_NS)] && $::env(INSERTION_LIMIT_NS) ne ""}
         [tcl::mathfunc::min {*}$members] [tcl::mathfunc::max {*}$members]]
     }
   }
+
+  # Group the sinks by kind, with each SRAM clock pin apart
+  set kinds [dict create]
+  foreach entry $arrivals {
+    lassign $entry pin time kind
+    if {[string match "* SRAM" $kind]} {
+      append kind " [lindex [split $pin /] end]"
+    }
+    dict lappend kinds $kind $entry
+  }
+  set means [dict create]
+  dict for {kind members} $kinds {
+    set kind_times [lmap entry $members {lindex $entry 1}]
+    dict set means $kind [expr {[tcl::mathop::+ {*}$kind_times] / [llength $kind_times]}]
+    puts [format "Flat timing: clk %s, %d sinks, mean %.3f ns, earliest %.3f ns at %s, latest %.3f ns at %s" $kind \
+      [llength $members] [dict get $means $kind] [lindex $members 0 1] [lindex $members 0 0] [lindex $members end 1] \
+      [lindex $members end 0]]
+  }
+
+  # Measure each SRAM clock against the mean flop of its level
+  # The SRAM read clocks are built to arrive about 0.4 ns ahead of the registers, to give the read paths that time.
+  dict for {kind mean} $means {
+    if {![regexp {^(\S+) SRAM} $kind -> level]} {
+      continue
+    }
+    set level [string map {ring top} $level]
+    if {[dict exists $means "$level flop"]} {
+      set lead [expr {[dict get $means "$level flop"] - $mean}]
+      puts [format "Flat timing: clk %s mean %.3f ns %s the mean %s flop" $kind [expr {abs($lead)}] \
+        [expr {$lead < 0 ? "after" : "before"}] $level]
+    }
+  }
+
+  # Compare the spread over flops alone with that over all sinks
+  set flop_times {}
+  foreach entry $arrivals {
+    if {[string match "* flop" [lindex $entry 2]]} {
+      lappend flop_times [lindex $entry 1]
+    }
+  }
+  if {![llength $flop_times]} {
+    cannot_run clock_skew "no flop on clk"
+  }
+  set flop_first [tcl::mathfunc::min {*}$flop_times]
+  set flop_last [tcl::mathfunc::max {*}$flop_times]
+  set flop_spread [expr {$flop_last - $flop_first}]
+  set spread [expr {$last - $first}]
+  puts [format "Flat timing: clk spread %.3f ns over flops alone, %.3f ns over all sinks, the SRAM clocks add %.3f ns\
+    before the earliest flop and %.3f ns after the latest" $flop_spread $spread [expr {$flop_first - $first}] \
+    [expr {$last - $flop_last}]]
+  puts [format "Flat timing: clk skew margin %.3f ns over flops alone, %.3f ns over all sinks, against at most %s ns" \
+    [expr {$::env(SKEW_LIMIT_NS) - $flop_spread}] [expr {$::env(SKEW_LIMIT_NS) - $spread}] $::env(SKEW_LIMIT_NS)]
 
   judge insertion_delay [expr {$last > $::env(INSERTION_LIMIT_NS)}] \
     [format "latest clk sink %.3f ns at %s" $last $last_pin] "at most $::env(INSERTION_LIMIT_NS) ns"
