@@ -64,8 +64,10 @@ report_clock_tree $corners $srams 99 99 -99 99
 
 # Build the read-clock lead
 # The tree builder balances A_CLK with B_CLK. Give each A_CLK a buffer of its own, and feed that buffer from the
-# level of the tree above its leaf whose lead at the slow corner comes nearest READ_CLOCK_LEAD. The levels are 0.1 to
-# 0.2 ns apart, and the first level past the target gave one SRAM 0.555 ns here, which routing took to 0.743 ns.
+# level of the tree above its leaf whose lead at the slow corner comes nearest READ_CLOCK_LEAD, through the buffer size
+# that comes nearest it. The levels are 0.1 to 0.2 ns apart. The first level past the target gave one SRAM 0.555 ns,
+# which routing took to 0.743 ns, and the level below gave 0.347 ns, which routing took to 0.496 ns and left its read
+# data 29 ps short at sign-off.
 set lead_target $::env(READ_CLOCK_LEAD)
 foreach sram $srams {
   set macro [$block findInst $sram]
@@ -104,14 +106,25 @@ foreach sram $srams {
     puts [format "Clocks: %s A_CLK from net %s, lead %.3f ns" $sram [$source_net getName] $lead]
   }
 
-  # Step back a level where that one comes nearer the target
-  if {$below_net ne "" && $below_net ne $leaf_net && $lead_target - $below_lead < $lead - $lead_target} {
-    $buffer_input disconnect
-    $buffer_input connect $below_net
+  # Take the level below or the buffer size whose lead comes nearest the target
+  # A smaller buffer on the level above delays A_CLK in steps finer than a level.
+  set choices {}
+  foreach cell $::env(READ_CLOCK_BUFFERS) {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
     set lead [expr {[clock_arrival $sram/B_CLK slow max] - [clock_arrival $sram/A_CLK slow max]}]
-    puts [format "Clocks: %s A_CLK back on net %s, lead %.3f ns" $sram [$below_net getName] $lead]
+    lappend choices [list [expr {abs($lead - $lead_target)}] $source_net $cell $lead]
   }
+  if {$below_net ne "" && $below_net ne $leaf_net} {
+    lappend choices [list [expr {abs($below_lead - $lead_target)}] $below_net $buffer_cell $below_lead]
+  }
+  lassign [lindex [lsort -real -index 0 $choices] 0] miss chosen_net chosen_cell lead
+  $buffer_input disconnect
+  $buffer_input connect $chosen_net
+  $buffer swapMaster [[ord::get_db] findMaster $chosen_cell]
+  estimate_parasitics -placement
+  puts [format "Clocks: %s A_CLK from net %s through %s, lead %.3f ns" $sram [$chosen_net getName] $chosen_cell \
+    [expr {[clock_arrival $sram/B_CLK slow max] - [clock_arrival $sram/A_CLK slow max]}]]
 }
 
 # Check the fanout again after the lead buffers

@@ -51,28 +51,21 @@ foreach net [$block getNets] {
   }
 }
 
-# Route them alone on Metal5 and TopMetal1, in two batches
-# On the lower layers too, the router took even a leaf net of eight registers round the SRAM block. All of them in
-# one call stopped the router with GRT-0229 (301 wires on one TopMetal1 edge beside the H-tree centre), while each
-# half, trunk included, routed with at most two wires on any edge. The batches' routes are written one after the
-# other.
+# Route one half of them alone on Metal5 and TopMetal1
+# On the lower layers too, the router took even a leaf net of eight registers round the SRAM block. The first half
+# holds the trunk.
 set_routing_layers -signal Metal5-$::env(MAX_ROUTING_LAYER)
 pin_access
 set trunk [lrange $clock_nets 0 [expr {$trunk_count - 1}]]
 set branches [lrange $clock_nets $trunk_count end]
 set half [expr {([llength $branches] + 1) / 2}]
-set segments [open $::env(CLOCK_SEGMENTS) w]
-foreach batch [list [concat $trunk [lrange $branches 0 [expr {$half - 1}]]] [lrange $branches $half end]] {
-  if { [llength $batch] == 0 } {
-    continue
-  }
-  set_nets_to_route $batch
-  global_route
-  write_global_route_segments $::env(CLOCK_SEGMENTS).batch
-  set batch_file [open $::env(CLOCK_SEGMENTS).batch]
-  puts -nonewline $segments [read $batch_file]
-  close $batch_file
+if { $::env(CLOCK_ROUTE_BATCH) == 0 } {
+  set batch [concat $trunk [lrange $branches 0 [expr {$half - 1}]]]
+} else {
+  set batch [lrange $branches $half end]
 }
-close $segments
-file delete $::env(CLOCK_SEGMENTS).batch
-puts "Clock routes: $trunk_count trunk nets and [llength $branches] nets across the SRAMs in $::env(CLOCK_SEGMENTS)"
+set_nets_to_route $batch
+global_route
+write_global_route_segments $::env(CLOCK_SEGMENTS).$::env(CLOCK_ROUTE_BATCH)
+puts "Clock routes: batch $::env(CLOCK_ROUTE_BATCH) of $trunk_count trunk nets and [llength $branches] nets across the\
+  SRAMs, [llength $batch] nets in $::env(CLOCK_SEGMENTS).$::env(CLOCK_ROUTE_BATCH)"

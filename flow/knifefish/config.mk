@@ -60,8 +60,13 @@ export CORE_AREA := $(CORE_INSET_UM) $(CORE_INSET_UM) $(shell echo "$(DIE_WIDTH)
 export KEEPOUT_UM = 670 460
 
 # Ring SRAM block: the gap between the two columns and the channel between the facing pin rows
-export SRAM_GAP_UM = 20
-export SRAM_CHANNEL_UM = 120
+# The channel holds the 128 registers that sample the SRAM outputs, in two rows along each pin row, and every read
+# word leaves the block through it. With the 120 um channel and 20 um gap of run T5, which carried about half of
+# these registers elsewhere, global routing overflowed at the channel's east mouth and at the gap. At about 3.3
+# horizontal tracks per um on Metal3 and Metal5 after the reserves, 128 more nets need about 40 um, which the
+# spine's 137 um beside the block can give: 30 um to the channel and 10 um to the gap.
+export SRAM_GAP_UM = 30
+export SRAM_CHANNEL_UM = 150
 
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl

@@ -14,11 +14,30 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 puts "Global route: signals and clocks on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
-# Route the clock trunk and the clock nets across the SRAMs alone, in a session of its own
-# global_route.tcl lays these routes in once the rest is routed.
+# Route the clock trunk and the clock nets across the SRAMs alone, in two sessions of their own
+# global_route.tcl lays these routes in once the rest is routed. All of these nets in one call stopped the router
+# with GRT-0229 (301 wires on one TopMetal1 edge beside the H-tree centre), and so did a second call in the same
+# session, while each half alone routed with at most two wires on any edge.
 set ::env(CLOCK_SEGMENTS) $::env(RESULTS_DIR)/5_1_clock_routes.segments
-exec openroad -exit -no_init -threads 1 [file join [file dirname [info script]] clock_route.tcl] \
-  >& $::env(LOG_DIR)/5_1_clock_routes.log
+set script [file join [file dirname [info script]] clock_route.tcl]
+set commands {}
+foreach batch {0 1} {
+  lappend commands "CLOCK_ROUTE_BATCH=$batch openroad -exit -no_init -threads 4 $script\
+    > $::env(LOG_DIR)/5_1_clock_routes_$batch.log 2>&1 &"
+}
+exec sh -c "[join $commands { }] wait"
+foreach batch {0 1} {
+  if { [catch {exec grep -q "^Clock routes:" $::env(LOG_DIR)/5_1_clock_routes_$batch.log}] } {
+    utl::error FLW 920 "Global route: clock routes of batch $batch failed, see $::env(LOG_DIR)/5_1_clock_routes_$batch.log"
+  }
+}
+set segments [open $::env(CLOCK_SEGMENTS) w]
+foreach batch {0 1} {
+  set batch_file [open $::env(CLOCK_SEGMENTS).$batch]
+  puts -nonewline $segments [read $batch_file]
+  close $batch_file
+}
+close $segments
 puts "Global route: clock routes in $::env(CLOCK_SEGMENTS)"
 
 # Put an antenna diode beside each partition input and each top gate that a partition drives
