@@ -27,7 +27,7 @@ TOP_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG
   PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
 
 .PHONY: partition-abstract top-synth top-floorplan top-place top-check-floorplan top-check-floorplan-fails top-early \
-  top-clean top-cts top-global-route top-route top-final top-eco top-do-eco top-signoff
+  top-clean top-cts top-global-route top-read-paths top-route top-final top-eco top-do-eco top-signoff
 
 # Port-only partition netlist, for a view before the partition has a database
 $(ABSTRACT_NETLIST): $(wildcard rtl/channel_partition.sv)
@@ -91,6 +91,11 @@ top-cts: top-place
 top-global-route: top-cts
 	$(TOP_FLOW) grt
 	@echo "top-global-route: database in $(TOP_BUILD)/results/5_1_grt.odb"
+
+# Timing of every ring SRAM read path on the global routes
+top-read-paths: top-global-route
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/knifefish/read_paths.tcl) RUN_LOG_NAME_STEM=5_1_read_paths
+	@grep "^Read paths:" $(TOP_BUILD)/logs/5_1_read_paths.log
 
 # Detailed route and fill
 top-route: top-global-route
