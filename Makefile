@@ -153,7 +153,7 @@ signoff-partition: partition-views partition-clock-check
 	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(PARTITION)
 
 signoff-top: partition-views
-	$(MAKE) top-eco
+	$(MAKE) top-read-paths top-eco
 	signoff run signoff/knifefish.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/knifefish
 
 # Flat timing and the tap check read sign-off's extraction of each corner, which the sign-off runs above leave.
