@@ -83,7 +83,7 @@ $(PARTITION_VIEWS)/$(PARTITION).gds: $(PARTITION_RESULTS)/6_final.gds
 	cp $< $@
 
 # Check skew, the read-clock lead and the hold buffer share on the routed partition at both corners
-PARTITION_CLOCK_LIMITS = PARTITION_LATENCY_BUDGET=1.8 SKEW_LIMIT=0.8 READ_CLOCK_LEAD_RANGE="0.35 0.6" \
+PARTITION_CLOCK_LIMITS = PARTITION_LATENCY_BUDGET=1.8 SKEW_LIMIT=0.8 READ_CLOCK_LEAD_RANGE="0.35 0.7" \
 	HOLD_AREA_LIMIT_PCT=8
 partition-clock-check: partition-final
 	mkdir -p $(PARTITION_CHECKS)

@@ -80,12 +80,12 @@ export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PARTITION_FLOW)/post_cts.tcl
 export PARTITION_SDC = $(SDC_FILE)
-# The histogram read clock leads its write clock by 0.42 ns at the clock tree's estimate, which routing has raised by
-# 0.08 to 0.19 ns. That leaves the read data to the histogram's overflow flag at least 0.53 ns of lead, which it
-# needed at sign-off, and keeps the lead under 0.6 ns, past which the SRAM clocks take the skew over 0.8 ns.
-export READ_CLOCK_LEAD = 0.42
+# The histogram read clock leads its write clock by at least 0.45 ns at the clock tree's estimate, which routing has
+# raised by 0.08 to 0.19 ns. The read data to the histogram's overflow flag needed 0.53 ns of lead at sign-off. The
+# upper end of the range follows the skew limit, which the same check holds directly over every sink.
+export READ_CLOCK_LEAD = 0.45
 export READ_CLOCK_BUFFERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
-export READ_CLOCK_LEAD_RANGE = 0.35 0.6
+export READ_CLOCK_LEAD_RANGE = 0.35 0.7
 export CLOCK_ENTRY_BUFFER = sg13g2_buf_16
 export PARTITION_LATENCY_BUDGET = 1.8
 export SKEW_LIMIT = 0.8

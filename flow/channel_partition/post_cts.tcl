@@ -64,10 +64,10 @@ report_clock_tree $corners $srams 99 99 -99 99
 
 # Build the read-clock lead
 # The tree builder balances A_CLK with B_CLK. Give each A_CLK a buffer of its own, and feed that buffer from the
-# level of the tree above its leaf whose lead at the slow corner comes nearest READ_CLOCK_LEAD, through the buffer size
-# that comes nearest it. The levels are 0.1 to 0.2 ns apart. The first level past the target gave one SRAM 0.555 ns,
-# which routing took to 0.743 ns, and the level below gave 0.347 ns, which routing took to 0.496 ns and left its read
-# data 29 ps short at sign-off.
+# lowest level of the tree above its leaf that gives A_CLK at least READ_CLOCK_LEAD of lead at the slow corner, through
+# the buffer size that comes nearest that lead from above. The levels are 0.1 to 0.2 ns apart. One SRAM's first level
+# past 0.4 ns gave 0.555 ns, which routing took to 0.743 ns, and the level below gave 0.347 ns, which routing took
+# to 0.496 ns and left its read data 29 ps short at sign-off.
 set lead_target $::env(READ_CLOCK_LEAD)
 foreach sram $srams {
   set macro [$block findInst $sram]
@@ -85,10 +85,7 @@ foreach sram $srams {
   # Climb the tree one level at a time
   set source_net $leaf_net
   set lead -99
-  set below_net ""
   while {$lead < $lead_target} {
-    set below_net $source_net
-    set below_lead $lead
     set driver [$source_net getFirstOutput]
     if {$driver eq "NULL"} {
       puts "Clocks: $sram A_CLK reaches the clock port with a lead of [format %.3f $lead] ns"
@@ -106,17 +103,16 @@ foreach sram $srams {
     puts [format "Clocks: %s A_CLK from net %s, lead %.3f ns" $sram [$source_net getName] $lead]
   }
 
-  # Take the level below or the buffer size whose lead comes nearest the target
-  # A smaller buffer on the level above delays A_CLK in steps finer than a level.
+  # Take the buffer size on that level whose lead comes nearest the target from above
+  # A smaller buffer delays A_CLK in steps finer than a level.
   set choices {}
   foreach cell $::env(READ_CLOCK_BUFFERS) {
     $buffer swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
     set lead [expr {[clock_arrival $sram/B_CLK slow max] - [clock_arrival $sram/A_CLK slow max]}]
-    lappend choices [list [expr {abs($lead - $lead_target)}] $source_net $cell $lead]
-  }
-  if {$below_net ne "" && $below_net ne $leaf_net} {
-    lappend choices [list [expr {abs($below_lead - $lead_target)}] $below_net $buffer_cell $below_lead]
+    puts [format "Clocks: %s A_CLK from net %s through %s, lead %.3f ns" $sram [$source_net getName] $cell $lead]
+    set miss [expr {$lead >= $lead_target ? $lead - $lead_target : 99 + $lead_target - $lead}]
+    lappend choices [list $miss $source_net $cell $lead]
   }
   lassign [lindex [lsort -real -index 0 $choices] 0] miss chosen_net chosen_cell lead
   $buffer_input disconnect
