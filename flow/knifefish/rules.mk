@@ -166,17 +166,18 @@ top-power-sources: top-floorplan
 	sed -n '/^\[power\]/,$$p' $(TOP_BUILD)/power_sources.log > $(TOP_BUILD)/power_sources.toml
 	@echo "top-power-sources: table in $(TOP_BUILD)/power_sources.toml"
 
-# Show that the feed points in the sign-off configuration are the floorplan's
+# Show that the feed points in the sign-off configuration are the floorplan's, every one at a die edge
 top-power-sources-check: top-power-sources
+	TOP_DB=$(TOP_POWER_DB) POWER_CHECK_CONFIG=signoff/knifefish.toml $(POWER_SOURCES) > $(TOP_BUILD)/power_sources_check.log 2>&1 \
+	  || { grep "^Power sources\|^CHECK" $(TOP_BUILD)/power_sources_check.log; exit 1; }
 	sed -n '/^\[power\]/,$$p' signoff/knifefish.toml | diff - $(TOP_BUILD)/power_sources.toml
-	@echo "top-power-sources-check: the feed points match the floorplan"
+	@echo "top-power-sources-check: the feed points match the floorplan and lie at the die edges"
 
-# Show that a TopMetal2 line that stops inside the die is refused
+# Show that a feed point inside the die is refused
 top-power-sources-fail: top-floorplan
-	TOP_DB=$(TOP_POWER_DB) CUT_DB=$(TOP_BUILD)/power_cut_strap.odb nice -n 10 openroad -no_init -no_splash -exit \
-	  tests/cases/power_cut_strap.tcl > $(TOP_BUILD)/power_cut_strap.log 2>&1
-	! TOP_DB=$(TOP_BUILD)/power_cut_strap.odb $(POWER_SOURCES) > $(TOP_BUILD)/power_sources_fail.log 2>&1
-	grep "CHECK FAIL power_sources: 1 TopMetal2 ends" $(TOP_BUILD)/power_sources_fail.log
+	! TOP_DB=$(TOP_POWER_DB) POWER_CHECK_CONFIG=tests/cases/power_sources_interior.toml $(POWER_SOURCES) \
+	  > $(TOP_BUILD)/power_sources_fail.log 2>&1
+	grep "CHECK FAIL power_sources: 1 feed points" $(TOP_BUILD)/power_sources_fail.log
 
 # Check the placed top against the floorplan settings
 top-check-floorplan: top-place
