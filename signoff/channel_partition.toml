@@ -25,6 +25,14 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "The partition has no reset bypass or clock mux of its own, since the top's reset synchronizer takes the bypass; the port is kept so that every partition has the same test ports as the top"
 
+# Runs beyond the bench's twelve: a main reset early and late within each cycle of a histogram update
+[[extra_bench]]
+top = "knifefish_tb"
+files = ["rtl/sram_1p_512x32.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/ahb_slave.sv", "rtl/ahb_bridge.sv",
+         "rtl/register_bus.sv", "rtl/calibration_engine.sv", "rtl/trigger_output.sv", "rtl/l1_ring.sv",
+         "rtl/daq_readout.sv", "rtl/knifefish.sv", "tb/knifefish_tb.sv"]
+plusargs = ["+test=reset_within_cycle"]
+
 # Modes
 # The flow times the functional SDC with scan_en and test_mode free; sign-off holds them low here.
 [[mode]]

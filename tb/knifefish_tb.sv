@@ -257,6 +257,11 @@ module knifefish_tb;
     longint measured_frames;
     longint strip_seen_cycle [STRIPS];
 
+    // Strobe cycle of each strip's latest hit, and the cycle of the last beat of the first frame that carries it
+    longint strip_strobe_cycle [STRIPS];
+    longint strip_frame_end_cycle [STRIPS];
+    bit [STRIPS-1:0] strip_awaiting_end = '0;
+
     // Cycle counters
     int unsigned clk_cycle = 0;
     int unsigned hclk_cycle = 0;
@@ -392,6 +397,8 @@ module knifefish_tb;
         any_accepted = 1'b1;
         last_accepted_cycle = cycle;
         n = crossing_total;
+        for (int i = 0; i < STRIPS; i++)
+            if (hits[i]) strip_strobe_cycle[i] = cycle;
 
         // Align with offset, carry and acceptance window
         for (int i = 0; i < STRIPS; i++) begin
@@ -503,6 +510,7 @@ module knifefish_tb;
 
     always @(posedge clk) begin
         int index;
+        int seen_strip;
         clk_cycle++;
         index = int'(clk_cycle % EXPECT_DEPTH);
         if (!rst_n) begin
@@ -534,7 +542,19 @@ module knifefish_tb;
             if (trig_valid === 1'b1) begin
                 beat_index = (trig_first === 1'b1) ? 0 : beat_index + 1;
                 for (int bit_index = 0; bit_index < 32; bit_index++) begin
-                    if (trig_data[bit_index] === 1'b1 && beat_index < 3) strip_seen_cycle[32 * beat_index + bit_index] = clk_cycle;
+                    if (trig_data[bit_index] === 1'b1 && beat_index < 3) begin
+                        seen_strip = 32 * beat_index + bit_index;
+                        strip_seen_cycle[seen_strip] = clk_cycle;
+                        if (strip_frame_end_cycle[seen_strip] < 0) strip_awaiting_end[seen_strip] = 1'b1;
+                    end
+                end
+
+                // Time each waiting strip to the last beat of its frame
+                if (beat_index == 2) begin
+                    for (int strip = 0; strip < STRIPS; strip++) begin
+                        if (strip_awaiting_end[strip]) strip_frame_end_cycle[strip] = clk_cycle;
+                    end
+                    strip_awaiting_end = '0;
                 end
                 if (expect_trig_first[index]) begin
                     frame_measured = measure_trigger && expect_trig_crossing[index] >= measure_first
@@ -1802,51 +1822,79 @@ module knifefish_tb;
         check_calibration();
     endtask
 
-    // Carried and staying hits at D = 0 and D = DELAY_DEPTH-1
+    // Strip-to-trigger latency of every strip, carried and staying hits, at D = 0 and D = DELAY_DEPTH-1
     task automatic test_latency_carry();
-        int test_strips [8] = '{0, 31, 32, 63, 64, 95, 40, 90};
+        int phase_values [4] = '{15, 5, 12, 11};
         int delays [2];
+        int limit_base = 12;
+
+        // A tighter limit is only for showing that the check fails
+        if ($value$plusargs("latency_limit=%d", limit_base)) progress($sformatf("latency limit set to %0d cycles plus 3D", limit_base));
         delays[0] = 0;
         delays[1] = delay_max;
         foreach (delays[k]) begin
             for (int i = 0; i < STRIPS; i++) strip_plan[i] = strip_value(20, 0, 31, delays[k]);
             program_strips();
-            for (int phase_case = 0; phase_case < 4; phase_case++) begin
-                int phase_values [4] = '{15, 5, 12, 11};
-                int phase = phase_values[phase_case];
+            foreach (phase_values[c]) begin
+                int phase = phase_values[c];
                 bit carried = phase + 20 >= 32;
-                string kind = pick(carried, "carried", "in crossing");
-                progress($sformatf("D = %0d, phase %0d, offset 20 (%s)", delays[k], phase, kind));
-                foreach (test_strips[t]) begin
+                longint expected = 9 + 3 * (delays[k] + int'(carried));
+                longint limit = limit_base + 3 * delays[k];
+                longint shortest = -1;
+                longint longest = -1;
+                int missing = 0;
+                progress($sformatf("D = %0d, phase %0d, offset 20 (%s): one strip a crossing, strips 0 to 95", delays[k], phase,
+                                   pick(carried, "carried", "in crossing")));
+
+                // Flush the delay lines with quiet crossings, since hits from before a change of D come out at the new tap
+                gen_pattern = PAT_QUIET;
+                gen_on = 1'b1;
+                drain(3 * (delays[k] + 2) + 15);
+                for (int i = 0; i < STRIPS; i++) begin
+                    strip_strobe_cycle[i] = -1;
+                    strip_frame_end_cycle[i] = -1;
+                end
+                strip_awaiting_end = '0;
+
+                // Hit each strip alone in its own crossing, with quiet crossings to move the delay lines on
+                for (int i = 0; i < STRIPS; i++) begin
                     bit [95:0] hits = '0;
                     bit [479:0] phases = '0;
-                    longint strobe_cycle;
-                    longint latency;
-                    longint limit;
-                    int strip = test_strips[t];
-                    hits[strip] = 1'b1;
-                    phases[5 * strip +: 5] = 5'(phase);
-                    strip_seen_cycle[strip] = -1;
-                    gen_pattern = PAT_QUIET;
-                    gen_on = 1'b1;
-                    drain(3);
+                    hits[i] = 1'b1;
+                    phases[5 * i +: 5] = 5'(phase);
                     queue_crossing(hits, phases, 1'b0, 3);
-                    wait_queue_empty();
-                    strobe_cycle = last_accepted_cycle;
-                    drain(3 * (delays[k] + 2) + 12);
-                    latency = strip_seen_cycle[strip] - strobe_cycle;
-                    limit = 12 + 3 * delays[k];
-                    if (strip_seen_cycle[strip] < 0) begin
-                        fail($sformatf("strip %0d hit never seen on trig_data", strip));
-                    end else begin
-                        longint expected = 7 + strip / 32 + 3 * (delays[k] + int'(carried));
-                        if (latency != expected)
-                            fail($sformatf("strip %0d latency %0d cycles, expected %0d", strip, latency, expected));
-                        if (latency > limit) fail($sformatf("strip %0d latency %0d over the limit of %0d", strip, latency, limit));
-                    end
+                    if (queue_hit.size() > 8) wait (queue_hit.size() <= 4);
                 end
+                wait_queue_empty();
+                drain(3 * (delays[k] + 2) + 15);
                 gen_on = 1'b0;
                 drain(6);
+
+                // Judge each strip against the rule and the limit, then all strips against each other
+                for (int i = 0; i < STRIPS; i++) begin
+                    longint latency;
+                    if (strip_strobe_cycle[i] < 0 || strip_frame_end_cycle[i] < 0) begin
+                        fail($sformatf("strip %0d hit never seen on trig_data", i));
+                        missing++;
+                        continue;
+                    end
+                    latency = strip_frame_end_cycle[i] - strip_strobe_cycle[i];
+                    if (latency != expected) fail($sformatf("strip %0d latency %0d cycles, expected %0d", i, latency, expected));
+                    if (latency > limit) fail($sformatf("strip %0d latency %0d cycles, over the limit of %0d", i, latency, limit));
+                    if (shortest < 0 || latency < shortest) shortest = latency;
+                    if (latency > longest) longest = latency;
+                end
+                if (missing > 0) begin
+                    fail($sformatf("%0d of %0d strips not measured", missing, STRIPS));
+                end else if (shortest != longest) begin
+                    fail($sformatf("latency differs between strips: %0d to %0d cycles", shortest, longest));
+                end
+                if (missing == 0 && shortest == longest)
+                    $display("strip-to-trigger latency, D = %0d, %s hit: %0d cycles on all %0d strips, limit %0d",
+                             delays[k], pick(carried, "carried", "staying"), longest, STRIPS, limit);
+                else
+                    $display("strip-to-trigger latency, D = %0d, %s hit: %0d to %0d cycles on %0d of %0d strips, limit %0d",
+                             delays[k], pick(carried, "carried", "staying"), shortest, longest, STRIPS - missing, STRIPS, limit);
             end
         end
         progress("random traffic with offsets and all delays");
@@ -2838,6 +2886,82 @@ module knifefish_tb;
         check_registers(addrs);
     endtask
 
+    // Main reset a quarter and three quarters into each cycle of a histogram update. Every register and SRAM port of
+    // the main domain acts on the rising clk edge, so both placements in one cycle must leave the same counts.
+    task automatic test_reset_within_cycle();
+        localparam int LAST_EDGE = 8;
+        bit [95:0] hits = '0;
+        bit [479:0] phases = '0;
+        int words [8];
+        longint counts [8];
+        longint written [LAST_EDGE + 1][2][8];
+        int first_kept [8];
+
+        // Hit strip 5 of every half on its own phase
+        for (int half = 0; half < 8; half++) begin
+            int strip = half * HALF_STRIPS + 5;
+            logic [4:0] phase = set_phase(half);
+            hits[strip] = 1'b1;
+            phases[5 * strip +: 5] = phase;
+            words[half] = ((half % 2) * HALF_STRIPS + 5) * 32 + int'(phase);
+            counts[half] = 0;
+            first_kept[half] = -1;
+        end
+        hist_clear();
+
+        drive_manual = 1'b1;
+        for (int edge_index = 1; edge_index <= LAST_EDGE; edge_index++) begin
+            for (int late = 0; late < 2; late++) begin
+                progress($sformatf("one update a half, main reset %s into the cycle after E%0d", pick(late, "3/4", "1/4"), edge_index));
+                reg_write(A_HIST_CTRL, 32'h1);
+                drain(8);
+
+                // Drive the strobe, then count rising edges from E0
+                drive_cycle(1'b1, 1'b0, hits, phases);
+                @(negedge clk);
+                bx_strobe = 1'b0;
+                strip_hit = '0;
+                repeat (edge_index) @(posedge clk);
+                #(clk_period * (late ? 0.75 : 0.25));
+                main_reset_assert();
+                repeat (MAIN_RESET_CYCLES) @(negedge clk);
+                main_reset_release();
+                wait_main_ready();
+
+                // Read back what the reset left
+                for (int half = 0; half < 8; half++) begin
+                    logic [31:0] data;
+                    reg_read(part_addr(half / 2, words[half]), data);
+                    written[edge_index][late][half] = longint'(data) - counts[half];
+                    counts[half] = longint'(data);
+                end
+            end
+        end
+        drive_manual = 1'b0;
+
+        // Compare the placements, then the halves
+        for (int half = 0; half < 8; half++) begin
+            for (int edge_index = 1; edge_index <= LAST_EDGE; edge_index++) begin
+                longint early_count = written[edge_index][0][half];
+                longint late_count = written[edge_index][1][half];
+                if (early_count != late_count)
+                    fail($sformatf("half %0d: reset 1/4 and 3/4 into the cycle after E%0d wrote %0d and %0d updates", half, edge_index,
+                                   early_count, late_count));
+                if (early_count < 0 || early_count > 1 || late_count < 0 || late_count > 1)
+                    fail($sformatf("half %0d: one hit left %0d and %0d updates after a reset in the cycle after E%0d", half,
+                                   early_count, late_count, edge_index));
+                if (early_count == 1 && first_kept[half] < 0) first_kept[half] = edge_index;
+                if (early_count == 0 && first_kept[half] >= 0)
+                    fail($sformatf("half %0d: update lost by a reset after E%0d but kept by one after E%0d", half, edge_index,
+                                   first_kept[half]));
+            end
+            if (first_kept[half] < 0) fail($sformatf("half %0d: update not written by E%0d", half, LAST_EDGE));
+            else if (first_kept[half] != first_kept[0])
+                fail($sformatf("half %0d keeps its update from a reset after E%0d, half 0 from E%0d", half, first_kept[half], first_kept[0]));
+        end
+        progress($sformatf("a reset from the cycle after E%0d on keeps the update, in every half and at both placements", first_kept[0]));
+    endtask
+
     // Main sequence and watchdog
 
     initial begin
@@ -2854,7 +2978,11 @@ module knifefish_tb;
         measure_trigger = 1'b0;
         measured_bits = 0;
         measured_frames = 0;
-        for (int i = 0; i < STRIPS; i++) strip_seen_cycle[i] = -1;
+        for (int i = 0; i < STRIPS; i++) begin
+            strip_seen_cycle[i] = -1;
+            strip_strobe_cycle[i] = -1;
+            strip_frame_end_cycle[i] = -1;
+        end
         #0.1;
         progress($sformatf("clk %0.3f ns, hclk %0.1f ns", clk_period, HCLK_PERIOD));
         power_up();
@@ -2871,6 +2999,7 @@ module knifefish_tb;
             "first_access": test_first_access();
             "calibration": test_calibration();
             "cluster_edges": test_cluster_edges();
+            "reset_within_cycle": test_reset_within_cycle();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         stop_traffic();
