@@ -888,8 +888,9 @@ Run                          Covers
 3 ``access_rules``           Bin read and calibration start while running or clearing, run or
                              clear while calibrating, through the top, partition and broadcast
                              ranges, each refused with nothing changed (R4)
-4 ``latency_carry``          Carried hit at D = 0 and D = ``DELAY_DEPTH``-1, at most 12 + 3D
-                             cycles (R5)
+4 ``latency_carry``          Every strip of all four partitions, carried and staying hits at
+                             D = 0 and D = ``DELAY_DEPTH``-1, at most 12 + 3D cycles and equal
+                             for all strips (R5)
 5 ``bridge_resets``          Each reset asserted in each ``hclk`` and ``clk`` cycle of a
                              transfer and of a partition write, response and register
                              contents checked (R6)
@@ -909,6 +910,8 @@ Run                          Covers
 12 ``cluster_edges``         Cuts across partition edges and at strips 0 and 95, strobe errors,
                              missing strobes, rate counters of all 96 strips, and bins and
                              rates past 16,384 in a 16,400-crossing run
+``reset_within_cycle``       Extra run: the main reset a quarter and three quarters into each
+                             cycle of a histogram update, bins read back after each
 ``histogram_engine``         Unit bench: counts near 2\ :sup:`31`, same-bin chains, same-bin
                              right after a clear (R2)
 ``sram_2p_512x32``           Assertion that the ports never meet on one word, in every run (R1)
