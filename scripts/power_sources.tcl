@@ -1,6 +1,6 @@
 # Top supply feed points
 
-# Print the [power] table of signoff/knifefish.toml. The chip's supply meets this block only at the west and east die
+# Write the [power] table of signoff/knifefish.toml. The chip's supply meets this block only at the west and east die
 # edges, so each TopMetal2 line of a rail is fed at every end that reaches an edge. A line that ends inside the die,
 # such as the one that the grid lays along the SRAM block to tie its TopMetal1 stripes, is fed through the grid.
 read_db $::env(TOP_DB)
@@ -63,5 +63,8 @@ if { [llength $faults] } {
   puts "CHECK FAIL power_sources: [llength $faults] feed points or rails away from the west and east die edges"
   exit 1
 }
-puts "\[power\]"
-puts [join $table "\n"]
+set channel [open $::env(POWER_SOURCES_OUT) w]
+puts $channel "\[power\]"
+puts $channel [join $table "\n"]
+close $channel
+puts "Power sources: [llength $table] rails written to $::env(POWER_SOURCES_OUT)"

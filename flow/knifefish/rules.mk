@@ -162,20 +162,22 @@ POWER_SOURCES = POWER_EDGE_GAP_UM=10 nice -n 10 openroad -no_init -no_splash -ex
 .PHONY: top-power-sources top-power-sources-check top-power-sources-fail
 
 top-power-sources: top-floorplan
-	TOP_DB=$(TOP_POWER_DB) $(POWER_SOURCES) > $(TOP_BUILD)/power_sources.log 2>&1 || { cat $(TOP_BUILD)/power_sources.log; exit 1; }
-	sed -n '/^\[power\]/,$$p' $(TOP_BUILD)/power_sources.log > $(TOP_BUILD)/power_sources.toml
+	TOP_DB=$(TOP_POWER_DB) POWER_SOURCES_OUT=$(TOP_BUILD)/power_sources.toml $(POWER_SOURCES) > $(TOP_BUILD)/power_sources.log 2>&1 \
+	  || { cat $(TOP_BUILD)/power_sources.log; exit 1; }
 	@echo "top-power-sources: table in $(TOP_BUILD)/power_sources.toml"
 
 # Show that the feed points in the sign-off configuration are the floorplan's, every one at a die edge
 top-power-sources-check: top-power-sources
-	TOP_DB=$(TOP_POWER_DB) POWER_CHECK_CONFIG=signoff/knifefish.toml $(POWER_SOURCES) > $(TOP_BUILD)/power_sources_check.log 2>&1 \
+	TOP_DB=$(TOP_POWER_DB) POWER_CHECK_CONFIG=signoff/knifefish.toml POWER_SOURCES_OUT=$(TOP_BUILD)/power_sources_check.toml \
+	  $(POWER_SOURCES) > $(TOP_BUILD)/power_sources_check.log 2>&1 \
 	  || { grep "^Power sources\|^CHECK" $(TOP_BUILD)/power_sources_check.log; exit 1; }
 	sed -n '/^\[power\]/,$$p' signoff/knifefish.toml | diff - $(TOP_BUILD)/power_sources.toml
 	@echo "top-power-sources-check: the feed points match the floorplan and lie at the die edges"
 
 # Show that a feed point inside the die is refused
 top-power-sources-fail: top-floorplan
-	! TOP_DB=$(TOP_POWER_DB) POWER_CHECK_CONFIG=tests/cases/power_sources_interior.toml $(POWER_SOURCES) \
+	! TOP_DB=$(TOP_POWER_DB) POWER_CHECK_CONFIG=tests/cases/power_sources_interior.toml \
+	  POWER_SOURCES_OUT=$(TOP_BUILD)/power_sources_fail.toml $(POWER_SOURCES) \
 	  > $(TOP_BUILD)/power_sources_fail.log 2>&1
 	grep "CHECK FAIL power_sources: 1 feed points" $(TOP_BUILD)/power_sources_fail.log
 
