@@ -137,9 +137,10 @@ export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03
 export ECO_SPLIT_BUFFER = sg13g2_buf_4
-# A register clock pin slower than this at the slow corner gets its own buffer. It keeps such a pin about 20 ps
-# under sign-off's 150 ps at the typical corner, where the slew is about 0.85 times the slow corner's.
-export ECO_CLOCK_PIN_SLEW = 0.15
+# A register clock pin slower than this at the slow corner gets its own buffer. Sign-off holds these pins to 150 ps
+# at the typical corner, where the slew is about 0.85 times the slow corner's. The repair's own rerouting can lengthen
+# the tree net: on a trial of the new floorplan a pin at 0.148 ns, beside one that was buffered, left at 0.189 ns.
+export ECO_CLOCK_PIN_SLEW = 0.12
 export ECO_CLOCK_PIN_BUFFER = sg13g2_buf_2
 # A failing SRAM read path lined with repeaters gets these two in their place, at the SRAM pin and at the register.
 export ECO_READ_SOURCE_BUFFER = sg13g2_buf_16
