@@ -58,30 +58,56 @@ if { $clearance < $::env(HTREE_KEEPOUT_CLEARANCE_UM) } {
   utl::error FLW 912 "H-tree: west arms within $::env(HTREE_KEEPOUT_CLEARANCE_UM) um of the keep-out"
 }
 
-# Place one buffer on the nearest row at a planned point
+# Place one buffer on the nearest row at a planned point, clear of the cells that placement fixed
+# The clk registers of the AHB bridge are fixed in a block of rows east of the keep-out, which the west arm crosses.
 proc place_tree_buffer { name cell x y } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
-  set best ""
+  set width [to_um [$master getWidth]]
+  set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if { [to_um [$box xMin]] > $x || [to_um [$box xMax]] < $x + [to_um [$master getWidth]] } {
+    if { [to_um [$box xMin]] > $x || [to_um [$box xMax]] < $x + $width } {
       continue
     }
     set distance [expr {abs([to_um [$box yMin]] - $y)}]
-    if { $best eq "" || $distance < [lindex $best 0] } {
-      set best [list $distance $row]
+    if { $distance <= 10.0 } {
+      lappend rows [list $distance $row]
     }
   }
-  if { $best eq "" || [lindex $best 0] > 10.0 } {
-    utl::error FLW 913 [format "H-tree: no row for %s near (%.2f, %.2f)" $name $x $y]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} } {
+      lappend fixed [$inst getBBox]
+    }
   }
-  set row [lindex $best 1]
+  set place ""
+  foreach entry [lsort -real -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set site [to_um [[$row getSite] getWidth]]
+    set row_x [to_um [$box xMin]]
+    set last_site [expr {floor(([to_um [$box xMax]] - $row_x - $width) / $site)}]
+    set row_place [expr {$row_x + min(max(0, round(($x - $width / 2.0 - $row_x) / $site)), $last_site) * $site}]
+    set x_low [ord::microns_to_dbu $row_place]
+    set x_high [expr {$x_low + [$master getWidth]}]
+    set clear 1
+    foreach other $fixed {
+      if { [$other xMin] < $x_high && [$other xMax] > $x_low && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] } {
+        set clear 0
+        break
+      }
+    }
+    if { $clear } {
+      set place [list $row $row_place]
+      break
+    }
+  }
+  if { $place eq "" } {
+    utl::error FLW 913 [format "H-tree: no free row for %s within 10 um of (%.2f, %.2f)" $name $x $y]
+  }
+  lassign $place row x
   set box [$row getBBox]
-  set site [to_um [[$row getSite] getWidth]]
-  set row_x [to_um [$box xMin]]
-  set last_site [expr {floor(([to_um [$box xMax]] - $row_x - [to_um [$master getWidth]]) / $site)}]
-  set x [expr {$row_x + min(max(0, round(($x - [to_um [$master getWidth]] / 2.0 - $row_x) / $site)), $last_site) * $site}]
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient [$row getOrient]
   $inst setLocation [ord::microns_to_dbu $x] [$box yMin]
