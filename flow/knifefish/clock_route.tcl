@@ -51,21 +51,27 @@ foreach net [$block getNets] {
   }
 }
 
-# Route one half of them alone on Metal5 and TopMetal1
-# On the lower layers too, the router took even a leaf net of eight registers round the SRAM block. The first half
-# holds the trunk.
+# Route the trunk, or one share of the others, alone on Metal5 and TopMetal1
+# On the lower layers too, the router took even a leaf net of eight registers round the SRAM block. Batch 0 is the
+# trunk, and batches 1 and up share out the rest.
 set_routing_layers -signal Metal5-$::env(MAX_ROUTING_LAYER)
 pin_access
 set trunk [lrange $clock_nets 0 [expr {$trunk_count - 1}]]
 set branches [lrange $clock_nets $trunk_count end]
-set half [expr {([llength $branches] + 1) / 2}]
+set shares [expr {$::env(CLOCK_ROUTE_BATCHES) - 1}]
+set share [expr {([llength $branches] + $shares - 1) / $shares}]
 if { $::env(CLOCK_ROUTE_BATCH) == 0 } {
-  set batch [concat $trunk [lrange $branches 0 [expr {$half - 1}]]]
+  set batch $trunk
 } else {
-  set batch [lrange $branches $half end]
+  set first [expr {($::env(CLOCK_ROUTE_BATCH) - 1) * $share}]
+  set batch [lrange $branches $first [expr {$first + $share - 1}]]
 }
-set_nets_to_route $batch
-global_route
-write_global_route_segments $::env(CLOCK_SEGMENTS).$::env(CLOCK_ROUTE_BATCH)
+if { [llength $batch] } {
+  set_nets_to_route $batch
+  global_route
+  write_global_route_segments $::env(CLOCK_SEGMENTS).$::env(CLOCK_ROUTE_BATCH)
+} else {
+  close [open $::env(CLOCK_SEGMENTS).$::env(CLOCK_ROUTE_BATCH) w]
+}
 puts "Clock routes: batch $::env(CLOCK_ROUTE_BATCH) of $trunk_count trunk nets and [llength $branches] nets across the\
   SRAMs, [llength $batch] nets in $::env(CLOCK_SEGMENTS).$::env(CLOCK_ROUTE_BATCH)"

@@ -14,25 +14,27 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 puts "Global route: signals and clocks on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
-# Route the clock trunk and the clock nets across the SRAMs alone, in two sessions of their own
-# global_route.tcl lays these routes in once the rest is routed. All of these nets in one call stopped the router
-# with GRT-0229 (301 wires on one TopMetal1 edge beside the H-tree centre), and so did a second call in the same
-# session, while each half alone routed with at most two wires on any edge.
+# Route the clock trunk and the clock nets across the SRAMs alone, in sessions of their own
+# global_route.tcl lays these routes in once the rest is routed. The router stopped with GRT-0229 (301 wires on one
+# TopMetal1 edge beside the H-tree centre) on all of these nets in one call, on the trunk with half of the others, and
+# on a second call in one session, while the trunk alone and each half alone routed with at most two wires on any
+# edge. So the trunk and each quarter of the others take a session each.
 set ::env(CLOCK_SEGMENTS) $::env(RESULTS_DIR)/5_1_clock_routes.segments
 set script [file join [file dirname [info script]] clock_route.tcl]
+set batches {0 1 2 3 4}
 set commands {}
-foreach batch {0 1} {
-  lappend commands "CLOCK_ROUTE_BATCH=$batch openroad -exit -no_init -threads 4 $script\
-    > $::env(LOG_DIR)/5_1_clock_routes_$batch.log 2>&1 &"
+foreach batch $batches {
+  lappend commands "CLOCK_ROUTE_BATCH=$batch CLOCK_ROUTE_BATCHES=[llength $batches] openroad -exit -no_init -threads 3\
+    $script > $::env(LOG_DIR)/5_1_clock_routes_$batch.log 2>&1 &"
 }
 exec sh -c "[join $commands { }] wait"
-foreach batch {0 1} {
+foreach batch $batches {
   if { [catch {exec grep -q "^Clock routes:" $::env(LOG_DIR)/5_1_clock_routes_$batch.log}] } {
     utl::error FLW 920 "Global route: clock routes of batch $batch failed, see $::env(LOG_DIR)/5_1_clock_routes_$batch.log"
   }
 }
 set segments [open $::env(CLOCK_SEGMENTS) w]
-foreach batch {0 1} {
+foreach batch $batches {
   set batch_file [open $::env(CLOCK_SEGMENTS).$batch]
   puts -nonewline $segments [read $batch_file]
   close $batch_file
