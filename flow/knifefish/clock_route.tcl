@@ -51,27 +51,32 @@ foreach net [$block getNets] {
   }
 }
 
-# Route the trunk, or one share of the others, alone on Metal5 and TopMetal1
-# On the lower layers too, the router took even a leaf net of eight registers round the SRAM block. Batch 0 is the
-# trunk, and batches 1 and up share out the rest.
+# Route one trunk net, or one share of the others, alone on Metal5 and TopMetal1
+# On the lower layers too, the router took even a leaf net of eight registers round the SRAM block. The first batches
+# take one trunk net each, and the rest share out the other nets.
 set_routing_layers -signal Metal5-$::env(MAX_ROUTING_LAYER)
 pin_access
 set trunk [lrange $clock_nets 0 [expr {$trunk_count - 1}]]
 set branches [lrange $clock_nets $trunk_count end]
-set shares [expr {$::env(CLOCK_ROUTE_BATCHES) - 1}]
+set trunk_batches $::env(CLOCK_ROUTE_TRUNK_BATCHES)
+if { $trunk_count != $trunk_batches } {
+  utl::error FLW 921 "Clock routes: $trunk_count trunk nets for $trunk_batches trunk sessions"
+}
+set shares [expr {$::env(CLOCK_ROUTE_BATCHES) - $trunk_batches}]
 set share [expr {([llength $branches] + $shares - 1) / $shares}]
-if { $::env(CLOCK_ROUTE_BATCH) == 0 } {
-  set batch $trunk
+set index $::env(CLOCK_ROUTE_BATCH)
+if { $index < $trunk_batches } {
+  set batch [lrange $trunk $index $index]
 } else {
-  set first [expr {($::env(CLOCK_ROUTE_BATCH) - 1) * $share}]
+  set first [expr {($index - $trunk_batches) * $share}]
   set batch [lrange $branches $first [expr {$first + $share - 1}]]
 }
 if { [llength $batch] } {
   set_nets_to_route $batch
   global_route
-  write_global_route_segments $::env(CLOCK_SEGMENTS).$::env(CLOCK_ROUTE_BATCH)
+  write_global_route_segments $::env(CLOCK_SEGMENTS).$index
 } else {
-  close [open $::env(CLOCK_SEGMENTS).$::env(CLOCK_ROUTE_BATCH) w]
+  close [open $::env(CLOCK_SEGMENTS).$index w]
 }
-puts "Clock routes: batch $::env(CLOCK_ROUTE_BATCH) of $trunk_count trunk nets and [llength $branches] nets across the\
-  SRAMs, [llength $batch] nets in $::env(CLOCK_SEGMENTS).$::env(CLOCK_ROUTE_BATCH)"
+puts "Clock routes: batch $index of $trunk_count trunk nets and [llength $branches] nets across the SRAMs,\
+  [llength $batch] nets in $::env(CLOCK_SEGMENTS).$index"

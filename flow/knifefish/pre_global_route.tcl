@@ -15,16 +15,21 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 puts "Global route: signals and clocks on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
 # Route the clock trunk and the clock nets across the SRAMs alone, in sessions of their own
-# global_route.tcl lays these routes in once the rest is routed. The router stopped with GRT-0229 (301 wires on one
-# TopMetal1 edge beside the H-tree centre) on all of these nets in one call, on the trunk with half of the others, and
-# on a second call in one session, while the trunk alone and each half alone routed with at most two wires on any
-# edge. So the trunk and each quarter of the others take a session each.
+# global_route.tcl lays these routes in once the rest is routed. The router stopped with GRT-0229 (over 300 wires on
+# one TopMetal1 edge) on all of these nets in one call, on a second call in one session, and at the 1,064 um outline
+# on the seven trunk nets together, where two of the double-width trunk nets meet at the east arm. Each trunk net
+# alone, and each quarter of the others, routed with at most two wires on any edge. So each takes a session.
 set ::env(CLOCK_SEGMENTS) $::env(RESULTS_DIR)/5_1_clock_routes.segments
 set script [file join [file dirname [info script]] clock_route.tcl]
-set batches {0 1 2 3 4}
+set trunk_sessions 7
+set batches {}
+for {set batch 0} {$batch < $trunk_sessions + 4} {incr batch} {
+  lappend batches $batch
+}
 set commands {}
 foreach batch $batches {
-  lappend commands "CLOCK_ROUTE_BATCH=$batch CLOCK_ROUTE_BATCHES=[llength $batches] openroad -exit -no_init -threads 3\
+  lappend commands "CLOCK_ROUTE_BATCH=$batch CLOCK_ROUTE_TRUNK_BATCHES=$trunk_sessions\
+    CLOCK_ROUTE_BATCHES=[llength $batches] openroad -exit -no_init -threads 2\
     $script > $::env(LOG_DIR)/5_1_clock_routes_$batch.log 2>&1 &"
 }
 exec sh -c "[join $commands { }] wait"
