@@ -169,13 +169,16 @@ signoff-own-checks: partition-views
 KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 PICTURE = klayout -zz -rd lyp=$(KIT_LAYER_PROPERTIES) -rd pixels=700 -r scripts/layout_picture.py
 
+# The south-west corner of the top, in um, as a variable so that its commas stay inside the argument of $(if)
+STRIP_MARGIN_BOX = 0,0,80,80
+
 .PHONY: pictures
 pictures:
 	$(PICTURE) -rd gds=$(PARTITION_RESULTS)/6_final.gds -rd out=runs/channel_partition_routed.png
 	$(if $(wildcard $(TOP_RESULTS)/6_final.gds),$(PICTURE) -rd gds=$(TOP_RESULTS)/6_final.gds \
 		-rd out=runs/knifefish_routed.png)
 	$(if $(wildcard $(TOP_RESULTS)/6_final.gds),$(PICTURE) -rd gds=$(TOP_RESULTS)/6_final.gds \
-		-rd box=0,0,80,80 -rd out=runs/knifefish_strip_margin.png)
+		-rd box=$(STRIP_MARGIN_BOX) -rd out=runs/knifefish_strip_margin.png)
 
 # Tests run on every landing
 CI_JOBS ?= 12
