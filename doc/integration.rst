@@ -14,9 +14,9 @@ outline from the flow's settings (``flow/knifefish/config.mk``,
 ``flow/channel_partition/config.mk``) and its floorplan, macro placement,
 pin placement, power grid and H-tree scripts in ``flow/knifefish``. The
 abstract of the release run gives the exact shapes. Figures that only a
-built layout can give come from run T5 (commit d803e30), the last complete
-``make signoff``, which was built at the 1,070 um outline on a 2,200 x
-2,830 um die. They are marked T5 wherever they appear.
+built layout can give come from the release run, ``make signoff`` at
+commit 77155f1 on runs P3 (partition) and T6 (top), unless they are
+marked as run T5's, the last build at the 1,070 um outline.
 
 Outline
 -------
@@ -37,8 +37,8 @@ Core                                9.6 inside the die edge
 ``u_partition3``                    (1,114, 25), MX
 Spine                               y 1,089 to 1,729
 Monitor keep-out                    x 212 to 882, y 1,179 to 1,639
-Level-1 ring SRAMs (2 x 2)          x 1,134 to 1,987, y 1,158 to 1,661
-East strip (output registers)       x 1,987 to 2,188
+Level-1 ring SRAMs (2 x 2)          x 1,134 to 1,997, y 1,143 to 1,675
+East strip (output registers)       x 1,997 to 2,188
 ==================================  ==========================================
 
 The north and south margins, 25 um each, hold one buffer for every strip
@@ -167,19 +167,20 @@ corner, because the insertion delay scales with the corner.
 =========  =====================  =====================  =====================
 Clock      Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
 =========  =====================  =====================  =====================
-``clk``    2.469 ns               1.574 ns               1.074 ns
-``hclk``   0.576 ns               0.362 ns               0.236 ns
+``clk``    2.406 ns               1.540 ns               1.056 ns
+``hclk``   0.588 ns               0.368 ns               0.240 ns
 =========  =====================  =====================  =====================
 
-These are run T5's insertion delays from the clock port to the mean
+These are the release run's insertion delays from the clock port to the mean
 register arrival, in both modes. Each is sign-off's mean, over the top's
 own registers, of the clock latency midway between its early and late
 value with the 5% derates, which the constraints use as the reference of
 every port budget (sign-off records them as
 ``clock_arrival_clk_func_slow_1p08V_125C_ns`` and so on). The partitions'
-registers arrive at the same mean. In run T5's flat timing at the slow
-corner, with the late derate, the 14,356 partition sinks arrive between
-2.067 and 2.820 ns and the 2,719 top sinks between 2.136 and 2.730 ns.
+registers arrive at the same mean. In the release run's flat timing at the
+slow corner, with the late derate, the 14,356 partition sinks arrive
+between 2.186 and 2.898 ns and the 2,719 top sinks between 2.134 and
+2.634 ns.
 
 The hand-off constraints write these arrivals into every port delay, so
 that each delay is a number from the edge at the clock port. Their header
@@ -268,21 +269,23 @@ Static IR drop adds across the levels, so the 3% allowed on each rail is
 shared out as 1.5% inside the partition and 1.5% at the top.
 
 ==========================  ======  ==========================  ==========================
-Level                       Share   Run T5, ``VDD``             Run T5, ``VSS``
+Level                       Share   Release run, ``VDD``        Release run, ``VSS``
 ==========================  ======  ==========================  ==========================
-Partition                   1.5%    0.065% (0.775 mV)           0.065% (0.774 mV)
-Top                         1.5%    0.162% (1.94 mV)            0.143% (1.71 mV)
-Both levels                 3%      0.226%                      0.207%
+Partition                   1.5%    0.057% (0.682 mV)           0.056% (0.669 mV)
+Top                         1.5%    0.191% (2.30 mV)            0.183% (2.19 mV)
+Both levels                 3%      0.248%                      0.238%
 ==========================  ======  ==========================  ==========================
 
 Sign-off computes the static drop at the typical corner, 1.2 V. It takes
 the feed points at the die edges as ideal supplies for the top, and the
 partition's TopMetal1 pins for the partition, so the drop in your grid up
 to the feed points is not in these figures. On the sustained workload at
-the typical corner the block draws 71.9 mW in run T5, 13.8 mW of it in
-each partition. In run T5 the straps at the keep-out's height stopped at
-its east edge and were fed from the east edge only. In the current
-floorplan they cross it and are fed at both ends.
+the typical corner the block draws 71.6 mW in the release run, 13.8 mW of
+it in each partition. The top's worst drop lies just east of the keep-out
+(x = 907 to 945 um, y = 1,398 to 1,470 um), the point of the spine farthest
+along the straps from both die edges. In run T5 the straps at the keep-out's
+height were cut by it and fed beside it, inside the die. They now cross it
+and are fed at the die edges only.
 
 Scan
 ----
@@ -291,15 +294,15 @@ Full scan uses muxed scan flip-flops in 19 chains. No chain mixes clocks,
 and none ends on the first stage of a synchronizer.
 
 =============================  =========  ============================  =======================
-``scan_in``, ``scan_out`` bit  Clock      Flip-flops                    Run T5
+``scan_in``, ``scan_out`` bit  Clock      Flip-flops                    Release run
 =============================  =========  ============================  =======================
 4\ *p* to 4\ *p*\ +3           ``clk``    Partition *p*, four chains    897, 897, 897 and 894
 16 and 17                      ``clk``    Top logic                     1,358 and 1,357
 18                             ``hclk``   Every ``hclk`` flip-flop      108
 =============================  =========  ============================  =======================
 
-Run T5 has 3,585 flip-flops in each partition and 2,823 in the top, 17,163
-in all. Shift runs at 25 MHz (40 ns) on both clocks, so the longest chain
+The release run has 3,585 flip-flops in each partition and 2,823 in the
+top, 17,163 in all. Shift runs at 25 MHz (40 ns) on both clocks, so the longest chain
 takes 1,358 x 40 ns = 54.3 us to load.
 
 To test the block:
@@ -311,8 +314,8 @@ To test the block:
    clocks on the same edges, as the shift simulation does. ``scan_en`` also
    opens every clock gate, since it drives their test enables.
 3. Give every scan port 10 ns of the period outside the block, counted
-   from the mean register arrival of its clock (2.469 ns after the edge at
-   ``clk`` at the slow corner in run T5). Changing ``scan_in`` on the
+   from the mean register arrival of its clock (2.406 ns after the edge at
+   ``clk`` at the slow corner in the release run). Changing ``scan_in`` on the
    falling edge, as the shift simulation does, and strobing ``scan_out``
    just before the next rising edge meets that.
 4. Lower ``scan_en`` for the capture edges, and raise it again to unload.
@@ -322,8 +325,8 @@ To test the block:
 
 The shift constraints are ``knifefish_shift.sdc`` and
 ``channel_partition_shift.sdc``. ``make scan-check`` shifts a pattern through
-every chain of the built netlist and checks what comes out, and it passed on
-run T5. Capture is timed by neither mode (see `What was not checked`_).
+every chain of the built netlist and checks what comes out, and it passed in
+the release run. Capture is timed by neither mode (see `What was not checked`_).
 
 SRAMs
 -----
@@ -462,24 +465,25 @@ early as a sampler clocked at the ``clk`` port would change it, which is one
 tap arrival before the edge reaches the partition's clock pin.
 
 =========  ===================  ============================  ============================
-Corner     Tap arrival that     Run T5, partitions 0 and 2    Run T5, partitions 1 and 3
-           the strip minimum
+Corner     Tap arrival that     Release run, partitions       Release run, partitions
+           the strip minimum    0 and 2                       1 and 3
            assumes
 =========  ===================  ============================  ============================
-Slow       1.25 ns              1.081 ns                      1.087 ns
+Slow       1.25 ns              1.138 and 1.139 ns            1.142 and 1.143 ns
 Typical    0.85 ns              not measured                  not measured
-Fast       0.65 ns              0.510 ns                      0.516 ns
+Fast       0.65 ns              0.508 ns                      0.511 ns
 =========  ===================  ============================  ============================
 
 A tap arrival is the late arrival at a partition's clock pin from the
 ``clk`` port, with the 5% late derate. The assumed arrivals are later than
-run T5's, by 0.16 to 0.17 ns at the slow corner and 0.13 to 0.14 ns at the
-fast corner, so the partition's strip hold repair covers the built tree.
+the release run's, by 0.11 ns at the slow corner and 0.14 ns at the fast
+corner, so the partition's strip hold repair covers the built tree.
 
 The one constraint set holds in all four placements for these reasons:
 
-* The taps arrive within 6 ps of each other in run T5, against 100 ps
-  allowed, and every budget counts from the partition's own mean arrival.
+* The taps arrive within 5 ps of each other in the release run, against
+  100 ps allowed, and every budget counts from the partition's own mean
+  arrival.
 * The south pair is only mirrored about the x axis, so every pin keeps its
   place along its edge and its distance from the spine.
 * The inner-edge inputs have a minimum of -0.4 ns, because edge-strip and
@@ -488,9 +492,9 @@ The one constraint set holds in all four placements for these reasons:
   such path, from partition 1 to partition 2 across the spine, is about
   1.7 mm, register to register.
 
-Flat timing of both levels with sign-off's extraction closes on run T5 in
-both modes at the slow and fast corners (functional setup +0.153 ns and hold
-+0.187 ns at the slow corner, hold +0.072 ns at the fast corner).
+Flat timing of both levels with sign-off's extraction closes in the release
+run in both modes at the slow and fast corners (functional setup +0.065 ns
+and hold +0.149 ns at the slow corner, hold +0.034 ns at the fast corner).
 
 Hand-off views
 --------------
@@ -525,9 +529,6 @@ its netlists and extraction, flat or with the partition models.
 What was not checked
 --------------------
 
-* No layout has been built at the 1,064 um outline yet. Every coordinate in
-  these notes is derived from the scripts, and every measured figure is run
-  T5's at the 1,070 um outline.
 * Tap arrivals were measured at the slow and fast corners only. The flow
   builds and repairs the top at those two corners, and the typical corner
   is timed only by sign-off.

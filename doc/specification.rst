@@ -500,18 +500,18 @@ registers' mean arrival matches the partitions'. The partitions' mean is
 taken as the tap arrival plus the partition's insertion from its slow
 Liberty view. The tree builder makes the top's trees below the line.
 
-The tap arrivals below are from run T5 (commit d803e30), which was built at
-the 1,070 um outline with the same script. They are late arrivals at the
-partition clock pins from the ``clk`` port, with the 5% late derate,
-measured by ``make target-clock-taps`` on the routed top.
+The tap arrivals below are from run T6, the release run at commit 77155f1.
+They are late arrivals at the partition clock pins from the ``clk`` port,
+with the 5% late derate, measured by ``make target-clock-taps`` on the
+routed top with sign-off's extraction.
 
 =========  ============================  ============================  ===========  ==========================
-Corner     Run T5, partitions 0 and 2    Run T5, partitions 1 and 3    Spread       Assumed by the partition
+Corner     Run T6, partitions 0 and 2    Run T6, partitions 1 and 3    Spread       Assumed by the partition
                                                                                     constraints
 =========  ============================  ============================  ===========  ==========================
-Slow       1.081 ns                      1.087 ns                      6 ps         1.25 ns
+Slow       1.138 and 1.139 ns            1.142 and 1.143 ns            5 ps         1.25 ns
 Typical    not measured                  not measured                               0.85 ns
-Fast       0.510 ns                      0.516 ns                      6 ps         0.65 ns
+Fast       0.508 ns                      0.511 ns                      3 ps         0.65 ns
 =========  ============================  ============================  ===========  ==========================
 
 In run T5 the edge left the centre buffer 0.78 ns after the port at the
@@ -519,18 +519,18 @@ slow corner, against the first estimate of 0.8 ns for the feed, and each
 branch took about 0.30 ns.
 
 ==========================================  =====================  ==============================  ==============================
-Budget                                      Target                 First estimate, slow corner     Run T5
+Budget                                      Target                 First estimate, slow corner     Run T6
 ==========================================  =====================  ==============================  ==============================
-Insertion to any flip-flop or SRAM          5.1 ns                 Feed 0.8, H 0.4, partition      2.820 ns, latest sink, flat
+Insertion to any flip-flop or SRAM          5.1 ns                 Feed 0.8, H 0.4, partition      2.898 ns, latest sink, flat
                                                                    tree 1.8 ns, 3.0 ns mean        timing at the slow corner
-Tap spread                                  100 ps                 Matched branches of 872 um      6 ps at the slow and fast
-                                                                                                   corners
-Port registers from the mean arrival        300 ps (500 ps with                                    187 ps at the top, 189 ps in
+Tap spread                                  100 ps                 Matched branches of 872 um      5 ps at the slow corner, 3 ps
+                                                                                                   at the fast corner
+Port registers from the mean arrival        300 ps (500 ps with                                    209 ps at the top, 225 ps in
                                             an SRAM on the path)                                   the partition
-Skew over all sinks                         0.8 ns                                                 0.753 ns, flat timing at the
+Skew over all sinks                         0.8 ns                                                 0.763 ns, flat timing at the
                                                                                                    slow corner
-SRAM read clocks                            0.4 ns ahead           About 2.6 ns                    0.566 ns ahead at the
-                                                                                                   histogram SRAMs, slow corner
+SRAM read clocks                            0.4 ns ahead           About 2.6 ns                    0.642 ns ahead of ``B_CLK`` at
+                                                                                                   the histogram SRAMs, slow corner
 ==========================================  =====================  ==============================  ==============================
 
 Every chip port budget counts from the mean clock arrival at the registers,
@@ -730,9 +730,9 @@ Supply ring                                   two 2.5 um lines, 2 um outside the
 Spine                                         y 1,089 to 1,729, 640 high
 Keep-out                                      670 x 460, x 212 to 882, y 1,179 to 1,639
 Spine channels                                90 above and 90 below the keep-out
-Top SRAMs                                     2 x 2 block, 853 x 503 at x 1,134 to 1,987,
-                                              y 1,158 to 1,661
-East strip                                    x 1,987 to 2,188
+Top SRAMs                                     2 x 2 block, 863 x 533 at x 1,134 to 1,997,
+                                              y 1,143 to 1,675
+East strip                                    x 1,997 to 2,188
 ============================================  =====================================================
 
 The keep-out holds the dose and process monitor. It is 670 x 460 =
@@ -740,8 +740,12 @@ The keep-out holds the dose and process monitor. It is 670 x 460 =
 midline and a quarter of the die width in from the west edge. It takes no
 cells and no signal wires. The spine height is the keep-out height plus two
 90 um channels. The 2 x 2 block of single-port SRAMs (416.64 x 191.34 um
-each) is 2 x 416.64 + 20 = 853 um wide and 2 x 191.34 + 120 = 503 um high,
-with the pins of all four facing the 120 um middle channel.
+each) is 2 x 416.64 + 30 = 863 um wide and 2 x 191.34 + 150 = 533 um high,
+with the pins of all four facing the 150 um middle channel. The channel and
+the 30 um gap between the columns carry the 128 read words out of the block.
+At about 3.3 horizontal tracks per um on Metal3 and Metal5 after the
+routing reserves, those need about 40 um more than the 120 um channel and
+20 um gap of the first build.
 
 The AHB slave and the ``hclk`` domain sit in the spine west of the keep-out.
 The register bus and the calibration engine sit between the keep-out and the
@@ -830,15 +834,15 @@ Full scan uses muxed scan flip-flops.
 Chains                     Count   Length as built
 =========================  ======  ========================================
 Per partition              4       897, 897, 897 and 894 (3,585 flip-flops)
-Top, ``clk``               2       1,357 each (2,714 flip-flops)
-Top, ``hclk``              1       110, every ``hclk`` flip-flop
+Top, ``clk``               2       1,358 and 1,357 (2,715 flip-flops)
+Top, ``hclk``              1       108, every ``hclk`` flip-flop
 Total                      19
 =========================  ======  ========================================
 
 The first estimate was about 780 flip-flops a chain. At ``DELAY_DEPTH`` = 48
 the partition has 3,585 flip-flops, and the top's event FIFO and frame
-registers give it 2,714 on ``clk``, so the chains are longer than planned.
-The port count stays at 19. The longest chain shifts in 1,357 x 40 ns =
+registers give it 2,715 on ``clk``, so the chains are longer than planned.
+The port count stays at 19. The longest chain shifts in 1,358 x 40 ns =
 54 us at 25 MHz.
 
 The partition chains pass to top ports directly, on ``scan_in`` and

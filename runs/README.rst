@@ -104,7 +104,33 @@ the flow's ``def2stream``, outside ``make pictures``.
      - 0
      - 353,574
      - :doc:`top_port_buffers`
+   * - P3
+     - ``channel_partition``, 1,064 um outline, 0e606fd
+     - final, SIGNOFF PASS
+     - +0.066 ns
+     - 0
+     - +0.049 ns
+     - 0
+     - 0
+     - 411,606
+     - :doc:`outline_closure`
+   * - T6
+     - ``knifefish``, 2,188 x 2,818 um die, 77155f1
+     - final and post-route repair, SIGNOFF PASS
+     - +0.588 ns
+     - 0
+     - +0.053 ns
+     - 0
+     - 0
+     - 348,682
+     - :doc:`outline_closure`
 
-Runs T4 and T5 rebuilt the partition in their own clones as part of ``make signoff``, and it signed off with the
-figures of run P2. The flow's database checksums of the two runs agree at every stage up to the top's post-route
+Runs P3 and T6 were built in one clone, made at commit 3bd2b8f and pulled forward to 77155f1 as the fixes in
+:doc:`outline_closure` landed, each level restarting from the stage that a fix changed. ``make signoff`` at
+77155f1 in that clone then found every stage of both flows up to date and ran sign-off and the project's own checks
+(the release run). Runs T4 and T5 rebuilt the partition in their own clones as part of ``make signoff``, and it
+signed off with the figures of run P2. The flow's database checksums of the two runs agree at every stage up to the top's post-route
 repair, the one step that differs between their commits (the top's routed database is ``dbe211bc`` in both).
+
+Besides the run records, :doc:`flat_timing` gives the release run's flat timing by path group and its clock spread,
+and :doc:`bench_history` the testbench's runs and the outcome of each mutant survivor.

@@ -218,11 +218,12 @@ From the sign-off run below (``bench/run.test=latency_carry.log``):
 
 A carried hit meets the limit with no cycle to spare, as the specification states. To show that the check
 fails, the limit was tightened by hand to 11 cycles with the plusarg ``+latency_limit=11``, on the bench that
-the partition sign-off run built, from the repository root:
+a partition sign-off run with ``--only lock,design,bench,coverage,mutants`` built in its output folder OUT, from
+the repository root:
 
 .. code-block:: text
 
-   build/signoff/bench_partition/bench/obj/bench +verilator+seed+1 +test=latency_carry +latency_limit=11 +period_ns=8.316
+   OUT/bench/obj/bench +verilator+seed+1 +test=latency_carry +latency_limit=11 +period_ns=8.316
 
    BENCH FAIL at 20058.192 ns: strip 0 latency 12 cycles, over the limit of 11
    ...
@@ -234,12 +235,9 @@ Every strip was reported and the run ended without ``BENCH PASS``. The plusarg i
 Figures
 -------
 
-The figures come from these commands, run from the repository root on 4 threads:
-
-.. code-block:: text
-
-   signoff run signoff/channel_partition.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench_partition
-   signoff run signoff/knifefish.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench_top
+The figures after the bench changes are those of the release run, ``make signoff`` at commit 77155f1
+(``build/signoff/<level>/mutants``). Runs of ``signoff run signoff/<level>.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the same bench before it gave the same figures.
 
 .. list-table::
    :header-rows: 1

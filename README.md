@@ -10,72 +10,78 @@ It is built in IHP SG13G2 at 120.24 MHz, three main-clock cycles per bunch cross
 (`channel_partition`, 24 strips, two two-port SRAMs) hardened once and placed four times, plus the top level
 (`knifefish`) with four single-port SRAMs in a horizontal spine.
 
-![Routed top level, run T5](runs/knifefish_routed.png)
+![Routed top level, run T6](runs/knifefish_routed.png)
 
-The routed top level (run T5): the four partitions, the south pair mirrored, each with its two histogram SRAMs
+The routed top level (run T6): the four partitions, the south pair mirrored, each with its two histogram SRAMs
 at its inner west corner; the spine with the monitor keep-out (white) in the west and the four level-1 ring
-SRAMs in the east. The routed partition alone is in `runs/channel_partition_routed.png`, and the south-west corner
-of the top, with the strip port buffers in their margin and the supply ring, in `runs/knifefish_strip_margin.png`.
+SRAMs in the east, their read registers in the middle channel under their pins. The routed partition alone is in
+`runs/channel_partition_routed.png`, and the south-west corner of the top, with the strip port buffers in their
+margin and the supply ring, in `runs/knifefish_strip_margin.png`.
 
 ## Status
 
-Both levels sign off. `make signoff` at commit d803e30 ends `SIGNOFF PASS` for `channel_partition` (28 checks)
-and for `knifefish` (29 checks), with every check of the project's own passing, and `signoff/pending` is empty.
-These figures come from run T5, that command in a clean clone on 8 threads, which took 135 minutes. Later commits
-change only documents and the pictures target. Run numbers refer to
-`runs/README.rst`, and the sign-off figures are in `runs/signoff.csv`.
+Both levels sign off at the outlines of the specification's die-area goals. `make signoff` at commit 77155f1 ends
+`SIGNOFF PASS` for `channel_partition` (28 checks) and for `knifefish` (29 checks), with every check of the
+project's own passing, and `signoff/pending` is empty. That is the release run of runs P3 and T6
+(`runs/outline_closure.rst`). It ran in the clone that built both levels, which was made at commit 3bd2b8f and
+pulled forward as the rebuild's fixes landed, each level restarting from the stage that a fix changed. At 77155f1
+`make signoff` found every flow stage up to date and took 66 minutes on 8 threads for sign-off of both levels and
+the project's checks. `make signoff` was not repeated from an empty build, which takes about two hours; builds on 8
+threads have repeated exactly before (runs T4 and T5). Later commits change only documents, run records, the
+pictures target and the README. CI (`.ci/run`, empty `HOME`) passed on a clean clone of 77155f1 in 26 minutes at
+`CI_JOBS=4`. Run numbers refer to `runs/README.rst`, and the sign-off figures are in `runs/signoff.csv`.
 
-Run T4, the same command from a clean clone at commit 967fb4c, signed the partition off and failed the top on one
-setup path and one clock pin (`runs/top_port_buffers.rst`). The post-route repair of commit d803e30 mends both, and
-`make signoff` run again on T4's tree at that commit rebuilt only that repair and passed at both levels with the
-figures below.
-
-**RTL freeze.** The RTL is frozen at commit e9c083f. The partition outline is 1,070 x 1,070 um (1,144,900 um2)
-and the die 2,200 x 2,830 um (6,226,000 um2), as built in runs P2 and T5. The die grew from 2,800 um in run T3
-to give the strip port buffers their rows.
+**Outline and RTL freeze.** The RTL is frozen at commit e9c083f. The partition outline is 1,064 x 1,064 um
+(1,132,096 um2) and the die 2,188 x 2,818 um (6,165,784 um2), the die-area goals of the specification's limits.
+Run T5 (commit d803e30) built the same RTL at 1,070 um and 2,200 x 2,830 um, and `runs/outline_closure.rst` gives
+both runs side by side with what changed between them.
 
 | Target (slow corner, hold also fast) | Specification | Measured | Run |
 |---|---|---|---|
 | Trigger strips per crossing | 96 | 96 | bench `workload`, both levels |
 | Histogram updates per crossing, per partition | 6 | 6 | bench `workload`, both levels |
-| Partition setup and hold, func and shift, 120.24 MHz | slack at least 0 | +0.153 ns setup, +0.033 ns hold | T5 sign-off (as P2) |
-| Top setup and hold, func and shift | slack at least 0 | +0.164 ns setup, +0.065 ns hold | T5 sign-off |
-| Flat setup and hold, both levels, func and shift | slack at least 0 | +0.153 ns setup, +0.072 ns hold | T5, `make flat-timing` on sign-off's extraction |
-| Insertion delay to any flop or SRAM | at most 5.1 ns | 2.82 ns | T5, `make flat-timing` on sign-off's extraction |
-| Skew over all sinks of both levels | within 0.8 ns | 0.753 ns | T5, `make flat-timing` on sign-off's extraction |
-| Tap arrivals | within 100 ps | 6 ps slow, 6 ps fast | T5, `make target-clock-taps` |
-| Partition utilization | 52% | 50.85% | T5, `make target-utilization` |
-| Channels between partitions | at most 40 um | 40 um | T5, `make target-channels` |
-| Hold buffers | under 8% of cell area | partition 6.59%, top 2.02% | T5, `make target-hold-buffers` |
-| Static IR drop, both levels together | within 3% per rail | 0.226% summed (partition 0.065%, top 0.162%) | T5 sign-off, `make target-ir-drop` |
-| TopMetal2 spacing beside wide lines | 5 um | no place under | T5, `make target-topmetal2` |
-| DRC, LVS, antennas | clean | clean at both levels | T5 sign-off |
-| Port buffers | a buffer or pad at every port | all 576 strip ports buffered at the die edge | T5 sign-off |
-| Partition cells | about 16,000 | 13,350 logic cells, 19,468 placed | T5 sign-off |
-| Top cells | about 10,000 | 11,036 logic cells, 18,892 placed | T5 sign-off |
-| All levels | about 74,000 cells | 64,436 logic cells | T5 sign-off |
-| Mutants killed | 85% | top 29 of 30, partition 26 of 30 | commit ac3403b |
-| Line and branch coverage | 90% | top 99.4% and 97.6%, partition 99.0% and 97.8% | commit ac3403b |
-
-`make signoff` runs its flat timing on the flow's nominal extraction, and there it reads +0.195 ns setup and
-+0.075 ns hold, 2.75 ns insertion and 0.744 ns skew. The figures in the table are from `make flat-timing
-FLAT_TOP_SPEF=build/signoff/knifefish/parasitics/%.spef FLAT_PARTITION_SPEF=build/signoff/channel_partition/parasitics/%.spef`
-after it, which reads sign-off's corner extraction.
+| Strip-to-trigger latency | at most 12 cycles plus the programmed delay (3 cycles a crossing of D), equal for all strips | carried hits 12 cycles at D = 0 and 153 at D = 47, staying hits 9 and 150, all 96 strips equal | bench `latency_carry`, release run |
+| Partition setup and hold, func and shift, 120.24 MHz | slack at least 0 | +0.066 ns setup, +0.049 ns hold | P3 sign-off, release run |
+| Top setup and hold, func and shift | slack at least 0 | +0.588 ns setup, +0.053 ns hold | T6 sign-off, release run |
+| Flat setup and hold, both levels, func and shift | slack at least 0 | +0.065 ns setup, +0.034 ns hold | release run, flat timing on sign-off's extraction |
+| Insertion delay to any flop or SRAM | at most 5.1 ns | 2.898 ns | release run, flat timing |
+| Skew over all sinks of both levels | within 0.8 ns | 0.763 ns (0.590 ns over flip-flops alone) | release run, flat timing |
+| Tap arrivals | within 100 ps | 5 ps slow, 3 ps fast | release run, `make target-clock-taps` |
+| Partition die area | at most 1,132,096 um2 | 1,132,096 um2 (1,064 x 1,064 um) | P3 sign-off goal |
+| Top die area | at most 6,165,784 um2 | 6,165,784 um2 (2,188 x 2,818 um) | T6 sign-off goal |
+| Partition utilization | 52% | 51.69% | release run, `make target-utilization` |
+| Channels between partitions | at most 40 um | 40 um | release run, `make target-channels` |
+| Hold buffers | under 8% of cell area | partition 6.77%, top 1.50% | release run, `make target-hold-buffers` |
+| Static IR drop, both levels together | within 3% per rail | 0.248% summed (partition 0.057%, top 0.191%), supply fed at the die edges only | P3 and T6 sign-off, `make target-ir-drop` |
+| TopMetal2 spacing beside wide lines | 5 um | no place under | release run, `make target-topmetal2` |
+| Ring SRAM read paths at global routing | slack at least 0 | 128 paths, worst +1.250 ns | T6, `make top-read-paths` |
+| DRC, LVS, antennas | clean | clean at both levels | P3 and T6 sign-off |
+| Port buffers | a buffer or pad at every port | all 576 strip ports buffered at the die edge | T6 sign-off |
+| Partition size | 16,000 cells; 330,000 um2 synthesized, 375,000 to 407,000 um2 after tree and repair | 13,350 logic cells, 19,406 placed; 411,606 um2 routed | P3 sign-off |
+| Top size | 10,000 cells | 11,036 logic cells, 18,591 placed; 348,682 um2 routed | T6 sign-off |
+| All levels | about 74,000 cells | 64,436 logic cells | T6 sign-off |
+| Mutants killed | 85% | top 29 of 30; partition 26 of 30 by its own bench, 27 of 30 with the extra run | release run |
+| Line and branch coverage | 90% | top 99.4% and 97.6%, partition 99.0% and 97.8% | release run |
 
 Open items and known weaknesses:
 
-- The post-route repair (`flow/knifefish/eco.tcl`) judges the nominal extraction with fixed margins, not
-  sign-off's corner extraction, and its two narrow rules (a buffer for a slow register clock pin, and two buffers
-  in place of the repeaters of a failing SRAM read path) were written for the two misses of run T4 and have met no
-  other case.
-- About 150 of the 256 ring read registers are placed above or below the SRAM rows rather than in the middle
-  channel. Moving the 128 that sample an SRAM output into the channel crowded global routing there, so the flow
-  leaves them where global placement puts them and relies on the repair above when a read path detours.
-- The skew over all sinks of both levels, 0.753 ns against 0.8 ns, leaves 47 ps.
+- The partition's histogram read-clock lead is set at the tree's estimate (at least 0.45 ns) and grows by 0.08 to
+  0.19 ns in routing, to 0.642 ns in P3. The rule has met three builds of one floorplan. A lead much above
+  0.7 ns would take the skew over its limit, and one under about 0.53 ns failed the read data to the overflow flag.
+- The skew over all sinks of both levels, 0.763 ns against 0.8 ns, leaves 37 ps. The partition's setup slack at
+  sign-off is +0.066 ns, against +0.153 ns in P2.
+- The clock nets across the SRAMs and the H-tree trunk are routed group by group in separate sessions, because the
+  global router stops with GRT-0229 on them together. Each group is routed without seeing the others' wires; the
+  final global route and detailed routing see all of them.
+- The post-route repair's clock-pin rule (0.12 ns at the slow corner) and read-path rule changed nothing in T6.
+  They were written for misses of run T4 and of a trial of the new floorplan.
+- Two mutants at the histogram's prefix nodes stay survivors. Reaching them needs over a million updates of one
+  bin, and sign-off forbids a bench from preloading the SRAM inside the design (`runs/bench_history.rst`).
+- Electromigration on the supply ring and straps was not checked.
 
 Not a miss of any check, but short of the plan: the chains are longer than its estimate of about 800 flops, 897 in
-each partition chain and 1,357 in each top `clk` chain, because the flop counts are higher than estimated and the
-plan fixes 19 chains.
+each partition chain and 1,357 and 1,358 in the top `clk` chains, because the flop counts are higher than estimated
+and the plan fixes 19 chains.
 
 ## Using the repository
 
@@ -90,8 +96,8 @@ Make `build` a link to a scratch folder with room for about 20 GB before you sta
 | Command | What it does | Time |
 |---|---|---|
 | `make test` | The test command: reference model, histogram unit bench, function sign-off (lock, design, bench, coverage, mutants) at both levels, the partition flow through global placement with its checks, the top placed with its floorplan check and early sign-off, scan checks and the four-state reset simulation | about 20 minutes |
-| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks | about 2 hours 10 minutes on 8 threads |
-| `make handoff` | The hand-off views in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) | after `make signoff` |
+| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks, with flat timing on sign-off's extraction | about 2 hours 10 minutes on 8 threads from an empty build |
+| `make handoff` | The hand-off views in `build/handoff` from the last `make signoff`: both levels' GDS, netlists, SPEF at three corners, stand-alone SDC for each mode and corner, the partition's LEF and Liberty at three corners, and `htree.tcl`, with a manifest naming the commit. It fails on a missing view or one older than its database | a few minutes, after `make signoff` |
 
 Continuous integration runs `.ci/run`, which installs the packages it uses and calls `make test`.
 
