@@ -101,10 +101,10 @@ target-channels-fail:
 	! $(MAKE) --no-print-directory target-channels TARGET_CHANNEL_UM=30 > $(TARGETS_BUILD)/fail/channels.log 2>&1
 	grep "CHECK FAIL channels: .* against at most 30 um" $(TARGETS_BUILD)/fail/channels.log
 
-# Tap arrivals at the four partition clock pins, at the top, slow and fast
+# Tap arrivals at the four partition clock pins, at the top, slow, typical and fast
 target-clock-taps:
 	@mkdir -p $(TARGETS_BUILD)
-	@status=0; for corner in slow fast; do \
+	@status=0; for corner in slow typ fast; do \
 	  TAP_CORNER=$$corner TOP_DB=$(TARGETS_TOP_DB) TOP_SPEF=$(TARGETS_TOP_SPEF) \
 	  TOP_SDC=$(abspath constraints/knifefish_func.sdc) PARTITION_VIEWS=$(TARGETS_PARTITION_VIEWS) \
 	  TAP_SPREAD_LIMIT_NS=$(TARGET_TAP_SPREAD_NS) $(TARGETS_OPENROAD) scripts/targets/clock_taps.tcl \

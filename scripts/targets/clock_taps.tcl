@@ -16,6 +16,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner_files [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 lassign [dict get $corner_files $corner] cell_library sram_corner
 define_corners $corner

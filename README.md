@@ -83,6 +83,28 @@ Not a miss of any check, but short of the plan: the chains are longer than its e
 each partition chain and 1,357 and 1,358 in the top `clk` chains, because the flop counts are higher than estimated
 and the plan fixes 19 chains.
 
+## Findings on the bus, trigger and calibration interfaces
+
+Six findings were raised against the frozen interfaces after the design review. One line each:
+
+1. Fixed (R14): the AHB address phase goes into registers reset by `hresetn`, and `hreadyout` stays low until the
+   internal reset ends. Bench run `first_access` drives `hready` apart from `hreadyout` and passes.
+2. Fixed (R15): the level-1 latency L counts from the aligned frame's crossing number, and the specification states
+   that the delay and carry are not compensated. Bench run `l1_latency` covers mixed nonzero D, with D = 10 and
+   L = 100, and passes.
+3. Not a fault: every port budget counts from the mean register arrival, as the specification's limits and
+   sign-off define it, so the trigger registers keep 3.87 ns from their own edge, and an early clock branch would
+   put them outside the 300/500 ps window around the mean. The early-branch rule is not in the specification, and
+   the top meets the 4.2 ns trigger budget at sign-off.
+4. Not a fault, for the same reason: the chip's strip minimum is 0 ns from the mean arrival. The partition holds
+   its strip minimum one tap arrival lower (-1.25, -0.85 and -0.65 ns) and repairs it inside itself, and flat hold
+   passes at both corners.
+5. Fixed (R16): the calibration window compares the raw phase. Bench run `calibration` covers offset 8, raw phases
+   10 to 13 and width 4, and passes.
+6. Already handled (R17): the RTL samples `l1a` only with an accepted strobe, which the specification now states.
+   Bench run `l1_latency` checks that `l1a` held for three cycles gives exactly one event and that a pulse in the
+   second or third cycle gives none.
+
 ## Using the repository
 
 The tools are those of an IHP SG13G2 open-source flow: OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
