@@ -470,14 +470,15 @@ Corner     Tap arrival that     Release run, partitions       Release run, parti
            assumes
 =========  ===================  ============================  ============================
 Slow       1.25 ns              1.138 and 1.139 ns            1.142 and 1.143 ns
-Typical    0.85 ns              not measured                  not measured
+Typical    0.85 ns              0.734 ns                      0.737 and 0.738 ns
 Fast       0.65 ns              0.508 ns                      0.511 ns
 =========  ===================  ============================  ============================
 
 A tap arrival is the late arrival at a partition's clock pin from the
 ``clk`` port, with the 5% late derate. The assumed arrivals are later than
-the release run's, by 0.11 ns at the slow corner and 0.14 ns at the fast
-corner, so the partition's strip hold repair covers the built tree.
+the release run's (the typical ones measured afterwards on its databases),
+by 0.11 ns at the slow and typical corners and 0.14 ns at the fast corner,
+so the partition's strip hold repair covers the built tree.
 
 The one constraint set holds in all four placements for these reasons:
 
@@ -529,9 +530,8 @@ its netlists and extraction, flat or with the partition models.
 What was not checked
 --------------------
 
-* Tap arrivals were measured at the slow and fast corners only. The flow
-  builds and repairs the top at those two corners, and the typical corner
-  is timed only by sign-off.
+* The flow builds and repairs the top at the slow and fast corners only,
+  and the typical corner is timed by sign-off and by the tap check alone.
 * Flat timing across both levels was run at the slow and fast corners, not
   at the typical corner.
 * Capture is timed by neither constraint set, because the functional mode

@@ -500,7 +500,9 @@ registers' mean arrival matches the partitions'. The partitions' mean is
 taken as the tap arrival plus the partition's insertion from its slow
 Liberty view. The tree builder makes the top's trees below the line.
 
-The tap arrivals below are from run T6, the release run at commit 77155f1.
+The tap arrivals below are from run T6, the release run at commit 77155f1,
+the typical ones from ``make target-clock-taps`` at commit c23483d on the
+same databases.
 They are late arrivals at the partition clock pins from the ``clk`` port,
 with the 5% late derate, measured by ``make target-clock-taps`` on the
 routed top with sign-off's extraction.
@@ -510,7 +512,7 @@ Corner     Run T6, partitions 0 and 2    Run T6, partitions 1 and 3    Spread   
                                                                                     constraints
 =========  ============================  ============================  ===========  ==========================
 Slow       1.138 and 1.139 ns            1.142 and 1.143 ns            5 ps         1.25 ns
-Typical    not measured                  not measured                               0.85 ns
+Typical    0.734 ns                      0.737 and 0.738 ns            4 ps         0.85 ns
 Fast       0.508 ns                      0.511 ns                      3 ps         0.65 ns
 =========  ============================  ============================  ===========  ==========================
 

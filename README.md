@@ -46,7 +46,7 @@ both runs side by side with what changed between them.
 | Flat setup and hold, both levels, func and shift | slack at least 0 | +0.065 ns setup, +0.034 ns hold | release run, flat timing on sign-off's extraction |
 | Insertion delay to any flop or SRAM | at most 5.1 ns | 2.898 ns | release run, flat timing |
 | Skew over all sinks of both levels | within 0.8 ns | 0.763 ns (0.590 ns over flip-flops alone) | release run, flat timing |
-| Tap arrivals | within 100 ps | 5 ps slow, 3 ps fast | release run, `make target-clock-taps` |
+| Tap arrivals | within 100 ps | 5 ps slow, 4 ps typical, 3 ps fast | release run, `make target-clock-taps` (typical at c23483d on its databases) |
 | Partition die area | at most 1,132,096 um2 | 1,132,096 um2 (1,064 x 1,064 um) | P3 sign-off goal |
 | Top die area | at most 6,165,784 um2 | 6,165,784 um2 (2,188 x 2,818 um) | T6 sign-off goal |
 | Partition utilization | 52% | 51.69% | release run, `make target-utilization` |
