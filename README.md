@@ -27,9 +27,11 @@ project's own passing, and `signoff/pending` is empty. That is the release run o
 pulled forward as the rebuild's fixes landed, each level restarting from the stage that a fix changed. At 77155f1
 `make signoff` found every flow stage up to date and took 66 minutes on 8 threads for sign-off of both levels and
 the project's checks. `make signoff` was not repeated from an empty build, which takes about two hours; builds on 8
-threads have repeated exactly before (runs T4 and T5). Later commits change only documents, run records, the
-pictures target and the README. CI (`.ci/run`, empty `HOME`) passed on a clean clone of 77155f1 in 26 minutes at
-`CI_JOBS=4`. Run numbers refer to `runs/README.rst`, and the sign-off figures are in `runs/signoff.csv`.
+threads have repeated exactly before (runs T4 and T5). Later commits change documents, run records and the
+pictures target, and add the typical corner to the tap check (`make target-clock-taps`), which was then run on
+the release run's databases. CI (`.ci/run`, empty `HOME`) passed on a clean clone of 77155f1 in 26 minutes at
+`CI_JOBS=4`. Run numbers refer to `runs/README.rst`, and the sign-off figures are in
+`runs/signoff.csv`.
 
 **Outline and RTL freeze.** The RTL is frozen at commit e9c083f. The partition outline is 1,064 x 1,064 um
 (1,132,096 um2) and the die 2,188 x 2,818 um (6,165,784 um2), the die-area goals of the specification's limits.
