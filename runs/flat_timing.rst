@@ -9,8 +9,8 @@ sessions report setup and the fast sessions hold. Hold between ``clk`` and ``hcl
 so the bridge crossings report their 8 ns max delay at both corners. A group that matches no pin, port or clock, or
 that has no timed path, fails the check ``flat_groups_MODE_CORNER``.
 
-The figures below are an excerpt of the release run, make signoff at commit 77155f1, which runs
-make flat-timing on the routed databases of runs P3 and T6 and on sign-off's corner extraction of both
+The figures below are an excerpt of the release run, ``make signoff`` at commit 77155f1, which runs
+``make flat-timing`` on the routed databases of runs P3 and T6 and on sign-off's corner extraction of both
 levels::
 
   make flat-timing FLAT_TOP_SPEF=build/signoff/knifefish/parasitics/%.spef \
@@ -93,9 +93,9 @@ Sinks (ns)                Count    Earliest     Mean      Latest
 ========================  =======  ===========  ========  ==========
 partition flop            14,340   2.431        2.658     2.898
 top flop                  2,715    2.307        2.527     2.634
-partition SRAM A_CLK  8        2.186        2.189     2.192
-partition SRAM B_CLK  8        2.842        2.845     2.848
-ring SRAM A_CLK       4        2.134        2.151     2.166
+partition SRAM ``A_CLK``  8        2.186        2.189     2.192
+partition SRAM ``B_CLK``  8        2.842        2.845     2.848
+ring SRAM ``A_CLK``       4        2.134        2.151     2.166
 ========================  =======  ===========  ========  ==========
 
 ::
