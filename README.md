@@ -29,8 +29,8 @@ pulled forward as the rebuild's fixes landed, each level restarting from the sta
 the project's checks. `make signoff` was not repeated from an empty build, which takes about two hours; builds on 8
 threads have repeated exactly before (runs T4 and T5). Later commits change documents, run records and the
 pictures target, and add the typical corner to the tap check (`make target-clock-taps`), which was then run on
-the release run's databases. CI (`.ci/run`, empty `HOME`) passed on a clean clone of 77155f1 in 26 minutes at
-`CI_JOBS=4`. Run numbers refer to `runs/README.rst`, and the sign-off figures are in
+the release run's databases. CI (`.ci/run`, empty `HOME`) passed on clean clones of 77155f1 (26 minutes at
+`CI_JOBS=4`) and of 6d0a5e9 (24 minutes at `CI_JOBS=6`), the last commit before this sentence. Run numbers refer to `runs/README.rst`, and the sign-off figures are in
 `runs/signoff.csv`.
 
 **Outline and RTL freeze.** The RTL is frozen at commit e9c083f. The partition outline is 1,064 x 1,064 um
