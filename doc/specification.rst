@@ -657,8 +657,11 @@ whose all-ones term gathers across the pin row and fans back out, needs about
   657 um (bit 0 at x = 19, bit 31 at x = 666), so the carry tree crosses it.
   The tree's root sits at the middle of the row next to the clock and address
   pins.
-* ``A_CLK`` is clocked about 0.4 ns ahead of ``B_CLK``, which raises the
-  budget to about 2.24 ns.
+* ``A_CLK`` is clocked ahead of ``B_CLK``, by at least 0.45 ns at the clock
+  tree's estimate, which raises the budget to at least 2.29 ns. Routing adds
+  0.08 to 0.19 ns to the lead (0.642 ns in run P3). The read data to the
+  overflow flag needs about 0.53 ns of routed lead, and the skew limit caps
+  it near 0.7 ns.
 
 A placed trial of the engine against the real pin positions is timed at the
 slow corner in the first trial netlist.
