@@ -163,7 +163,7 @@ SIGNOFF_EXTRACTION = FLAT_TOP_SPEF=build/signoff/knifefish/parasitics/%.spef \
 
 signoff-own-checks: partition-views
 	$(MAKE) -k scan-check scan-check-fail xcheck xcheck-fail targets targets-fail top-power-sources-check \
-	  top-power-sources-fail $(SIGNOFF_EXTRACTION)
+	  top-power-sources-fail supply-em supply-em-fail top-antenna-strict top-antenna-strict-fail $(SIGNOFF_EXTRACTION)
 
 # Layout pictures for runs/, made by scripts/layout_picture.py from each level's GDS
 KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -206,6 +206,7 @@ test-flow:
 	$(MAKE) ci-partition
 	$(MAKE) scan-check-partition scan-check-fail SCAN_PARTITION_STAGE=3_3_place_gp
 	$(MAKE) top-check-floorplan top-check-floorplan-fails top-early top-power-sources-check top-power-sources-fail
+	$(MAKE) supply-em-fail
 	$(MAKE) scan-check-top SCAN_PARTITION_STAGE=3_3_place_gp SCAN_TOP_STAGE=3_place
 
 test-xcheck:
