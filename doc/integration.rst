@@ -542,10 +542,14 @@ What was not checked
 * No monitor was placed in the keep-out, and no route out of it was drawn,
   checked for DRC or taken into the IR analysis.
 * The IR analysis is static, with ideal supplies at the feed points.
-  Dynamic drop and electromigration on the straps and the ring were not
-  checked.
+  Dynamic drop was not analysed. Electromigration is bounded on the supply
+  nets only, from the static analysis's average currents against the
+  technology LEF's limits without derating (``make supply-em``, worst 49.1%
+  of the Metal1 limit). Signal nets were not checked.
 * The top abstract carries no antenna figures on its pins, so your
-  router's antenna check cannot see the gates behind them.
+  router's antenna check cannot see the gates behind them. Inside the block,
+  a stricter reading of the kit's antenna deck (``make top-antenna-strict``)
+  finds two SRAM inputs at a metal ratio between 200 and 220.
 * The port budgets assume that your tree brings the neighbours' clocks to
   this block's mean arrival. The chip-level paths to the samplers, the
   serializer, the DAQ receiver and the AHB master were not timed.

@@ -156,6 +156,76 @@ are partition flops. The read clocks' planned lead accounts for 0.173 ns of the 
 flip-flops grew from 0.448 to 0.590 ns, because the top's flops now arrive 0.131 ns before the partitions' flops on
 average, and the margin over all sinks fell from 47 to 37 ps.
 
+Partition timing views by corner
+--------------------------------
+
+The top's flow and sign-off read the partition through its Liberty views, one a corner. With several corners
+loaded in one session, ``write_timing_model`` gives the fast view the slow corner's clock-to-output, which would
+hide hold misses at the top. ``flow/channel_partition/views.tcl`` writes each view in a session with its own corner
+alone, from constraints without ``set_driving_cell``. In P3's views, the smallest ``cell_rise`` entry of each of
+the 65 clock-to-output arcs lies in these ranges:
+
+.. code-block:: text
+
+   slow 1.771 to 2.556 ns
+   typ  1.145 to 1.659 ns
+   fast 0.801 to 1.151 ns
+
+Supply current density
+----------------------
+
+``make supply-em`` (``scripts/targets/em_bound.py``) bounds the average current density of both supply nets at
+both levels. It reads sign-off's branch currents of its static drop analysis (``ir/<net>.current.csv``, one
+resistor a line) and takes each layer's largest current over that layer's minimum width, and each via step's
+largest current through a single cut, against the technology LEF's ``DCCURRENTDENSITY AVERAGE`` (mA per um, and mA
+per cut). Real straps and via arrays are wider, so the bound can only overstate the density. The partition's
+analysis feeds it over its TopMetal1 pins, so its whole current, sign-off's 13.807 mW over 1.2 V, is put through
+one minimum-width TopMetal1 wire instead. The limits are taken as the LEF gives them, with no derating for
+temperature or lifetime, and signal nets are not judged. On the release run's databases (P3 and T6):
+
+.. code-block:: text
+
+   EM bound: knifefish VSS Metal1 0.0786 mA over 0.16 um = 0.4915 mA/um, limit 1 mA/um (49.1%)
+   EM bound: knifefish VSS TopMetal1 1.5150 mA over 1.64 um = 0.9238 mA/um, limit 15 mA/um (6.2%)
+   EM bound: knifefish VSS TopMetal2 2.1940 mA over 2 um = 1.0970 mA/um, limit 16 mA/um (6.9%)
+   EM bound: knifefish VSS Via1 0.0761 mA through one cut = 0.0761 mA/cut, limit 0.4 mA/cut (19.0%)
+   EM bound: knifefish VSS TopVia2 0.8058 mA through one cut = 0.8058 mA/cut, limit 10 mA/cut (8.1%)
+   EM bound: channel_partition TopMetal1 whole current 13.807 mW / 1.2 V = 11.506 mA over 1.64 um = 7.0158 mA/um, limit 15 mA/um (46.8%)
+   CHECK PASS em_bound: worst knifefish VSS Metal1 at 49.1% of its limit
+
+``make supply-em-fail`` shows the check failing on a branch current of 1 mA on Metal1
+(``tests/cases/em_overcurrent.csv``).
+
+Antennas across the partitions' edges
+-------------------------------------
+
+The partition's abstract carries no antenna figures, and sign-off's antenna check does not see the nets that cross
+a partition's edge. The kit's antenna deck counts any diffusion on a net as its diode, a driver's included, even
+where only a higher metal joins it. ``make top-antenna-strict`` writes a stricter reading of the kit's deck at run
+time (``scripts/targets/antenna_strict.py``), which counts a diode only from the metal step that joins it, and
+runs it on the top's GDS with the four partitions inside (about 15 minutes, one core). It passes a metal ratio up
+to 220 against the kit's 200, the allowance that the sign-off tool's notes give this reading, and lists every gate
+over 200. On T6:
+
+.. code-block:: text
+
+   Antenna strict: gate at (1379.215, 1489.15) in knifefish, from Metal5 on, ratio up to 201.6 (within 220)
+   Antenna strict: gate at (1379.215, 1490.75) in knifefish, from Metal5 on, ratio up to 201.6 (within 220)
+   Antenna strict: gate at (364.72, 185.855) in channel_partition, from Metal3 on, ratio up to 214.1 (within 220)
+   Antenna strict: gate at (364.72, 187.88) in channel_partition, from Metal3 on, ratio up to 214.1 (within 220)
+   CHECK PASS antenna_strict: no finding over a metal ratio of 220 in 31 rule groups, 4 gate(s) between 200 and 220
+
+Each pair is the n and p gate of one input inside an SRAM, and the partition's pair stands in each of its four
+placements. The top's pair lies 7 um inside ring bank 0, behind its pin ``A_DIN[16]``, whose net runs from a
+repeater and is mostly Metal5 (186 of the 201.6). The partition's lies 40 um inside the first histogram SRAM, where
+the nearest pin is ``A_CLK``, the read clock; its ratio is mostly Metal3 (151) and Metal2 (60). The pins were found
+by distance from the gate, not by tracing the SRAM's layout. The flow's router checks each layer's ratio alone,
+which both nets pass. ``make top-antenna-strict-fail`` shows the check failing on an inverter whose input carries
+300 um of Metal1 and whose diode only Metal2 joins (ratio 373), which the kit's deck as shipped passes.
+
+Sign-off's DRC copy of the top leaves the partitions' layout out, so a run of this reading on it found nothing;
+the check reads the flow's own GDS of the top.
+
 Results
 -------
 
@@ -195,4 +265,6 @@ Not checked
   its limit.
 * The separate routing of the H-tree trunk and the clock nets across the SRAMs avoids a failure of the router that
   was not traced to its cause. Each group is routed without the others' wires.
-* Electromigration on the ring and the straps was not checked.
+* Electromigration is bounded on the supply nets only, from the static analysis's average currents at sign-off's
+  workload. Signal nets (RMS and peak current) were not checked, nor were the limits derated for temperature.
+* Four gates, two inputs inside SRAMs, read a metal ratio between 200 and 220 by the stricter antenna reading.

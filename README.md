@@ -79,7 +79,13 @@ Open items and known weaknesses:
   They were written for misses of run T4 and of a trial of the new floorplan.
 - Two mutants at the histogram's prefix nodes stay survivors. Reaching them needs over a million updates of one
   bin, and sign-off forbids a bench from preloading the SRAM inside the design (`runs/bench_history.rst`).
-- Electromigration on the supply ring and straps was not checked.
+- Electromigration is bounded on the supply nets only (`make supply-em`, worst bound 49.1% of the Metal1 limit),
+  from the static analysis's average currents, with the LEF's limits not derated for temperature. Signal nets were
+  not checked.
+- The stricter antenna reading (`make top-antenna-strict`) finds four gates, the n and p gates of two SRAM inputs,
+  between a ratio of 200 and 220, which the sign-off tool's notes allow for this reading: 214.1 behind a histogram
+  SRAM's read clock pin in the partition (so in all four placements), and 201.6 behind `A_DIN[16]` of ring bank 0.
+  The flow's router checks each layer alone and passes both.
 
 Not a miss of any check, but short of the plan: the chains are longer than its estimate of about 800 flops, 897 in
 each partition chain and 1,357 and 1,358 in the top `clk` chains, because the flop counts are higher than estimated
@@ -119,8 +125,8 @@ Make `build` a link to a scratch folder with room for about 20 GB before you sta
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | The test command: reference model, histogram unit bench, function sign-off (lock, design, bench, coverage, mutants) at both levels, the partition flow through global placement with its checks, the top placed with its floorplan check and early sign-off, scan checks and the four-state reset simulation | about 20 minutes |
-| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks, with flat timing on sign-off's extraction | about 2 hours 10 minutes on 8 threads from an empty build |
+| `make test` | The test command: reference model, histogram unit bench, function sign-off (lock, design, bench, coverage, mutants) at both levels, the partition flow through global placement with its checks, the top placed with its floorplan check and early sign-off, scan checks, the four-state reset simulation, and the current-density check's failure case | about 20 minutes |
+| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks: scan, four-state reset, the specification's targets with flat timing on sign-off's extraction, supply feeds, the supply current-density bound and the stricter antenna reading, each with its failure case | about 2 hours 30 minutes on 8 threads from an empty build |
 | `make handoff` | The hand-off views in `build/handoff` from the last `make signoff`: both levels' GDS, netlists, SPEF at three corners, stand-alone SDC for each mode and corner, the partition's LEF and Liberty at three corners, and `htree.tcl`, with a manifest naming the commit. It fails on a missing view or one older than its database | a few minutes, after `make signoff` |
 
 Continuous integration runs `.ci/run`, which installs the packages it uses and calls `make test`.
