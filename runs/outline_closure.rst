@@ -73,6 +73,26 @@ than two wires. In T6 it also stopped on the seven trunk nets together, at the e
 trunk nets meet, while each trunk net routed alone. Each trunk net and each quarter of the other nets is now
 routed in a session of its own, and the segments are joined (``flow/knifefish/pre_global_route.tcl``).
 
+Three scratch sessions on T6's database after the tree (``4_cts.odb``) then narrowed the failure down; they are
+not part of the flow, and the router's code was not read. They took the nets that ``clock_route.tcl`` selects
+(the 7 trunk nets and 89 clock nets across the SRAMs) and routed them on Metal5 and TopMetal1 after
+``pin_access``:
+
+.. code-block:: text
+
+   7 trunk nets, with their rule       routed, no overflow after 2 extra rounds
+   96 nets, with the trunk's rule      [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (216, 195) usage=301 limit=300
+   96 nets, rule taken off the trunk   routed, no overflow
+
+Only the seven trunk nets and the port net carry a non-default rule (``htree_double``: 3.28 um width and spacing
+on TopMetal1). The error comes before the router's first extra round, so it is raised by the initial routing,
+not by the search for overflow. The edge lies in the 7.2 um cell at x = 1,555 to 1,562 um and y = 1,404 to
+1,411 um: the 30 um gap between the ring SRAM columns, in the middle channel, where the trunk's east arm and the
+ring's clock nets cross the SRAM block. The failure thus needs the trunk's double-width rule and the other nets in
+one session, at the gap. The seven trunk nets alone routed in this session, so the stop on them in T6 was on an
+earlier database of that run, which was not kept. Why the initial routing reaches the hard limit of 300 on that
+edge was not found.
+
 ``make top-read-paths`` times every read path on the global routes:
 
 .. code-block:: text
@@ -263,8 +283,10 @@ Not checked
 * The histogram read-clock rule has met three builds of one floorplan. Its margins are narrow at both ends: a routed
   lead under about 0.53 ns failed the overflow flag's read path, and one much above 0.7 ns would take the skew over
   its limit.
-* The separate routing of the H-tree trunk and the clock nets across the SRAMs avoids a failure of the router that
-  was not traced to its cause. Each group is routed without the others' wires.
+* The separate routing of the H-tree trunk and the clock nets across the SRAMs avoids a failure of the router. It
+  needs the trunk's double-width rule and the other nets in one session, at the gap between the ring SRAM columns;
+  why the router's initial routing reaches its hard limit there was not found. Each group is routed without the
+  others' wires.
 * Electromigration is bounded on the supply nets only, from the static analysis's average currents at sign-off's
   workload. Signal nets (RMS and peak current) were not checked, nor were the limits derated for temperature.
 * Four gates, two inputs inside SRAMs, read a metal ratio between 200 and 220 by the stricter antenna reading.

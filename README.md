@@ -73,7 +73,9 @@ Open items and known weaknesses:
 - The skew over all sinks of both levels, 0.763 ns against 0.8 ns, leaves 37 ps. The partition's setup slack at
   sign-off is +0.066 ns, against +0.153 ns in P2.
 - The clock nets across the SRAMs and the H-tree trunk are routed group by group in separate sessions, because the
-  global router stops with GRT-0229 on them together. Each group is routed without seeing the others' wires; the
+  global router stops with GRT-0229 on them together. Scratch sessions on T6's tree database show that the stop
+  needs the trunk's double-width rule and the other nets in one session, at the gap between the ring SRAM columns,
+  but not why the router reaches its limit there. Each group is routed without seeing the others' wires; the
   final global route and detailed routing see all of them.
 - The post-route repair's clock-pin rule (0.12 ns at the slow corner) and read-path rule changed nothing in T6.
   They were written for misses of run T4 and of a trial of the new floorplan.
