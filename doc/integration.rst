@@ -14,8 +14,9 @@ outline from the flow's settings (``flow/knifefish/config.mk``,
 ``flow/channel_partition/config.mk``) and its floorplan, macro placement,
 pin placement, power grid and H-tree scripts in ``flow/knifefish``. The
 abstract of the release run gives the exact shapes. Figures that only a
-built layout can give come from the release run, ``make signoff`` at
-commit 77155f1 on runs P3 (partition) and T6 (top), unless they are
+built layout can give come from the release run, ``make signoff`` from an
+empty build at commit e29beb8, which rebuilt runs P3 (partition) and T6
+(top) exactly, unless they are
 marked as run T5's, the last build at the 1,070 um outline.
 
 Outline
@@ -476,7 +477,7 @@ Fast       0.65 ns              0.508 ns                      0.511 ns
 
 A tap arrival is the late arrival at a partition's clock pin from the
 ``clk`` port, with the 5% late derate. The assumed arrivals are later than
-the release run's (the typical ones measured afterwards on its databases),
+the release run's,
 by 0.11 ns at the slow and typical corners and 0.14 ns at the fast corner,
 so the partition's strip hold repair covers the built tree.
 

@@ -500,9 +500,8 @@ registers' mean arrival matches the partitions'. The partitions' mean is
 taken as the tap arrival plus the partition's insertion from its slow
 Liberty view. The tree builder makes the top's trees below the line.
 
-The tap arrivals below are from run T6, the release run at commit 77155f1,
-the typical ones from ``make target-clock-taps`` at commit c23483d on the
-same databases.
+The tap arrivals below are from run T6, as rebuilt by the release run,
+``make signoff`` from an empty build at commit e29beb8.
 They are late arrivals at the partition clock pins from the ``clk`` port,
 with the 5% late derate, measured by ``make target-clock-taps`` on the
 routed top with sign-off's extraction.

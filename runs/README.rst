@@ -126,11 +126,15 @@ the flow's ``def2stream``, outside ``make pictures``.
      - :doc:`outline_closure`
 
 Runs P3 and T6 were built in one clone, made at commit 3bd2b8f and pulled forward to 77155f1 as the fixes in
-:doc:`outline_closure` landed, each level restarting from the stage that a fix changed. ``make signoff`` at
-77155f1 in that clone then found every stage of both flows up to date and ran sign-off and the project's own checks
-(the release run). Runs T4 and T5 rebuilt the partition in their own clones as part of ``make signoff``, and it
-signed off with the figures of run P2. The flow's database checksums of the two runs agree at every stage up to the top's post-route
-repair, the one step that differs between their commits (the top's routed database is ``dbe211bc`` in both).
+:doc:`outline_closure` landed, each level restarting from the stage that a fix changed; ``make signoff`` at
+77155f1 in that clone found every stage up to date. The release run is ``make signoff`` from an empty build in a
+clean clone of e29beb8 (2 hours 33 minutes on 8 threads). It rebuilt P3 and T6 exactly: the flow's database
+checksums equal theirs at every stage of both levels from synthesis to fill, except the top's global-route
+database, whose routed successor (``54af387d``) is again the same, and sign-off gave the same figures. So rows P3
+and T6 stand for the release run. Runs T4 and T5 rebuilt the partition in their own clones as part of
+``make signoff``, and it signed off with the figures of run P2. The flow's database checksums of the two runs
+agree at every stage up to the top's post-route repair, the one step that differs between their commits (the
+top's routed database is ``dbe211bc`` in both).
 
 Besides the run records, :doc:`flat_timing` gives the release run's flat timing by path group and its clock spread,
 and :doc:`bench_history` the testbench's runs and the outcome of each mutant survivor.

@@ -9,7 +9,8 @@ sessions report setup and the fast sessions hold. Hold between ``clk`` and ``hcl
 so the bridge crossings report their 8 ns max delay at both corners. A group that matches no pin, port or clock, or
 that has no timed path, fails the check ``flat_groups_MODE_CORNER``.
 
-The figures below are an excerpt of the release run, ``make signoff`` at commit 77155f1, which runs
+The figures below are an excerpt of the release run, ``make signoff`` from an empty build at commit e29beb8
+(the same figures as the earlier run at commit 77155f1), which runs
 ``make flat-timing`` on the routed databases of runs P3 and T6 and on sign-off's corner extraction of both
 levels::
 

@@ -4,7 +4,8 @@ Closure at the 52% outline (runs P3 and T6)
 The specification's limits give each level a die-area goal: at most 1,132,096 um2 for ``channel_partition``
 (1,064 x 1,064 um) and 6,165,784 um2 for ``knifefish`` (2,188 x 2,818 um). Run T5 built the frozen RTL at
 1,070 um. Both levels were rebuilt at the new outline in one clone, made at commit 3bd2b8f and pulled forward as the
-fixes below landed: the partition as run P3, the top as run T6. The last section gives the release run.
+fixes below landed: the partition as run P3, the top as run T6. The release run, ``make signoff`` from an empty
+build at commit e29beb8, rebuilt both exactly; the results section gives it.
 
 Partition outline
 -----------------
@@ -249,12 +250,30 @@ the check reads the flow's own GDS of the top.
 Results
 -------
 
-The release run is ``make signoff`` at commit 77155f1 in the clone that built P3 and T6, with every flow stage up
-to date. It ended ``SIGNOFF PASS`` for ``channel_partition`` (28 checks) and ``knifefish`` (29 checks), with every
-check of the project's own passing, in 66 minutes on 8 threads.
+The release run is ``make signoff`` from an empty build in a clean clone of commit e29beb8, beside the
+specification's lock. It ended ``SIGNOFF PASS`` for ``channel_partition`` (29 checks) and ``knifefish`` (30 checks),
+with every check of the project's own passing, in 2 hours 33 minutes on 8 threads (11:24 to 13:57 by the
+machine's clock). One check more at each level than in the run at 77155f1 is ``lock``, which a clone without the
+specification's lock reports as not applicable. The run rebuilt P3 and T6 exactly:
+
+.. code-block:: text
+
+   stage        channel_partition (P3 and release)   knifefish (T6 and release)
+   1_synth      c350134e470de742e01d                 584aece79a3c5c0be50c
+   3_3_place_gp 3e84afd1fa4b5776334e                 97540ec43a1dfa0b7cd3
+   4_1_cts      cb24eb822c4f6895d0c0                 92726b63f2022d67a811
+   5_1_grt      26e5c2f05af0b2bad10a                 differs (202888d8 against 71b030a4)
+   5_2_route    e3f17b265054967da254                 54af387df0cafe89ce9a
+   6_1_fill     bfce84f11f4311e40494                 e6e1a2c707b6b34f9eb9
+
+Every other stage's database checksum is equal too. The top's global-route databases differ although the routed
+databases made from them do not, and the synthesis step's intermediate files (``1_1_yosys_canonicalize``,
+``1_2_yosys``) differ at both levels while the ``1_synth`` databases are equal; neither difference was looked into. The post-route repair gave the lines quoted above and
+changed the same 7 cells, and sign-off wrote the same figures to ``runs/signoff.csv``. The figures below are
+therefore both T6's and the release run's.
 
 ================================================  ===================  ===================
-Figure                                            T5 (d803e30)         T6 (release run)
+Figure                                            T5 (d803e30)         T6 and release run
 ================================================  ===================  ===================
 Partition outline                                 1,070 x 1,070 um     1,064 x 1,064 um
 Die                                               2,200 x 2,830 um     2,188 x 2,818 um
@@ -273,9 +292,9 @@ Ring read paths at global routing, worst          not measured         +1.250 ns
 DRC, LVS                                          0, clean             0, clean
 ================================================  ===================  ===================
 
-The clone was made at 3bd2b8f and pulled forward, and each level restarted from the stage that a fix changed
-(the partition from its tree three times, the top from its tree and its global route). ``make signoff`` was not run
-again from an empty build at 77155f1.
+P3 and T6 were built in a clone made at 3bd2b8f and pulled forward, each level restarting from the stage that a
+fix changed (the partition from its tree three times, the top from its tree and its global route); the release
+run shows that an empty build of the final flow gives the same layouts.
 
 Not checked
 -----------

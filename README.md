@@ -20,17 +20,16 @@ margin and the supply ring, in `runs/knifefish_strip_margin.png`.
 
 ## Status
 
-Both levels sign off at the outlines of the specification's die-area goals. `make signoff` at commit 77155f1 ends
-`SIGNOFF PASS` for `channel_partition` (28 checks) and for `knifefish` (29 checks), with every check of the
-project's own passing, and `signoff/pending` is empty. That is the release run of runs P3 and T6
-(`runs/outline_closure.rst`). It ran in the clone that built both levels, which was made at commit 3bd2b8f and
-pulled forward as the rebuild's fixes landed, each level restarting from the stage that a fix changed. At 77155f1
-`make signoff` found every flow stage up to date and took 66 minutes on 8 threads for sign-off of both levels and
-the project's checks. `make signoff` was not repeated from an empty build, which takes about two hours; builds on 8
-threads have repeated exactly before (runs T4 and T5). Later commits change documents, run records and the
-pictures target, and add the typical corner to the tap check (`make target-clock-taps`), which was then run on
-the release run's databases. CI (`.ci/run`, empty `HOME`) passed on clean clones of 77155f1 (26 minutes at
-`CI_JOBS=4`) and of 6d0a5e9 (24 minutes at `CI_JOBS=6`), the last commit before this sentence. Run numbers refer to `runs/README.rst`, and the sign-off figures are in
+Both levels sign off at the outlines of the specification's die-area goals. The release run is `make signoff`
+from an empty build in a clean clone of commit e29beb8, beside the specification's lock. It ended `SIGNOFF PASS`
+for `channel_partition` (29 checks) and for `knifefish` (30 checks), with every check of the project's own passing,
+in 2 hours 33 minutes on 8 threads, and `signoff/pending` is empty. It rebuilt runs P3 and T6 exactly: the flow's
+database checksums equal theirs at every stage from synthesis to fill at both levels, except the top's
+global-route database, whose routed successor is again the same; the post-route repair changed the same 7 cells,
+and sign-off wrote the same figures to `runs/signoff.csv` (`runs/outline_closure.rst`). P3 and T6 themselves were
+built in a clone that was pulled forward as the rebuild's fixes landed. Commits after e29beb8 change only
+documents and run records. CI (`.ci/run`, empty `HOME`) passed on a clean clone of e29beb8 (30 minutes at
+`CI_JOBS=4`, beside the release run). Run numbers refer to `runs/README.rst`, and the sign-off figures are in
 `runs/signoff.csv`.
 
 **Outline and RTL freeze.** The RTL is frozen at commit e9c083f. The partition outline is 1,064 x 1,064 um
@@ -48,7 +47,7 @@ both runs side by side with what changed between them.
 | Flat setup and hold, both levels, func and shift | slack at least 0 | +0.065 ns setup, +0.034 ns hold | release run, flat timing on sign-off's extraction |
 | Insertion delay to any flop or SRAM | at most 5.1 ns | 2.898 ns | release run, flat timing |
 | Skew over all sinks of both levels | within 0.8 ns | 0.763 ns (0.590 ns over flip-flops alone) | release run, flat timing |
-| Tap arrivals | within 100 ps | 5 ps slow, 4 ps typical, 3 ps fast | release run, `make target-clock-taps` (typical at c23483d on its databases) |
+| Tap arrivals | within 100 ps | 5 ps slow, 4 ps typical, 3 ps fast | release run, `make target-clock-taps` |
 | Partition die area | at most 1,132,096 um2 | 1,132,096 um2 (1,064 x 1,064 um) | P3 sign-off goal |
 | Top die area | at most 6,165,784 um2 | 6,165,784 um2 (2,188 x 2,818 um) | T6 sign-off goal |
 | Partition utilization | 52% | 51.69% | release run, `make target-utilization` |
@@ -85,9 +84,10 @@ Open items and known weaknesses:
   from the static analysis's average currents, with the LEF's limits not derated for temperature. Signal nets were
   not checked.
 - The stricter antenna reading (`make top-antenna-strict`) finds four gates, the n and p gates of two SRAM inputs,
-  between a ratio of 200 and 220, which the sign-off tool's notes allow for this reading: 214.1 behind a histogram
-  SRAM's read clock pin in the partition (so in all four placements), and 201.6 behind `A_DIN[16]` of ring bank 0.
-  The flow's router checks each layer alone and passes both.
+  between a ratio of 200 and 220, which the sign-off tool's notes allow for this reading: 214.1 inside a histogram
+  SRAM of the partition (so in all four placements), nearest its read clock pin `A_CLK`, and 201.6 inside ring bank
+  0, nearest its `A_DIN[16]` pin (pins found by distance, not traced). The flow's router checks each layer alone
+  and passes both.
 
 Not a miss of any check, but short of the plan: the chains are longer than its estimate of about 800 flops, 897 in
 each partition chain and 1,357 and 1,358 in the top `clk` chains, because the flop counts are higher than estimated
