@@ -270,7 +270,8 @@ Every other stage's database checksum is equal too. The top's global-route datab
 databases made from them do not, and the synthesis step's intermediate files (``1_1_yosys_canonicalize``,
 ``1_2_yosys``) differ at both levels while the ``1_synth`` databases are equal; neither difference was looked into. The post-route repair gave the lines quoted above and
 changed the same 7 cells, and sign-off wrote the same figures to ``runs/signoff.csv``. The figures below are
-therefore both T6's and the release run's.
+therefore both T6's and the release run's. ``make handoff`` in the same clone then wrote its 28 views and a
+manifest naming commit e29beb8 (``CHECK PASS handoff: 28 views, none missing or older than its database``).
 
 ================================================  ===================  ===================
 Figure                                            T5 (d803e30)         T6 and release run
