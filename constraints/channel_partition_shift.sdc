@@ -14,8 +14,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Scan controls
-# Shift holds scan_en and test_mode high, so that every flop loads its scan input and every clock gate passes.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# test_mode stays high through the whole scan test; the partition has no logic on it. scan_en is left free and timed
+# as an input of the shift clock: its tree reaches every scan flip-flop's select pin and every clock gate's test
+# enable, and with it free the capture cycle after it falls is timed as well, through the functional paths.
+set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -30,6 +32,13 @@ set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -0.4 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Scan enable
+# The top drives scan_en from its own test port, which has 10 ns at the chip pins, so the top takes half the shift
+# period here too, and the partition keeps the other half for its tree. It launches on the top's tap, so the receiver
+# pays the same 0.4 ns of OCV hold as the other top inputs.
+set_input_delay {*}$outside -max 20.0 [get_ports scan_en]
+set_input_delay {*}$outside -min -0.4 [get_ports scan_en]
 
 # Strip inputs
 # Referred to the chip clock port as in the functional mode, by the tap arrival of the corner being timed.

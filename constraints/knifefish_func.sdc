@@ -104,9 +104,9 @@ if { ![info exists ::env(SIGNOFF_MODE)] } {
 
 # Scan enable in the flow
 # Each partition's views keep its scan enable tree, which fans out to every scan flip-flop and needs about 5.4 ns of
-# setup at the partition pin. scan_en changes only between shift and capture cycles of the 40 ns test clock, which the
-# shift constraints time, so the flow drops its setup checks at the main clock period and keeps its hold checks.
-# Sign-off never reads this, because it holds scan_en low.
+# setup at the partition pin. scan_en changes only between shift and capture cycles of the 40 ns test clock. The shift
+# constraints leave it free and time its setup and hold there, at both levels, so the flow drops its setup checks at
+# the main clock period and keeps its hold checks. Sign-off never reads this, because it holds scan_en low.
 if { ![info exists ::env(SIGNOFF_MODE)] } {
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -8,9 +8,10 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test controls
-# Shift holds the scan enable and test mode high. Test mode bypasses both reset synchronizers, so the tester drives
-# the resets.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode stays high through the whole scan test. It bypasses both reset synchronizers, so the tester drives the
+# resets. scan_en is left free and timed as a test port of the shift clock below: its tree reaches every scan
+# flip-flop's select pin, every clock gate's test enable and each partition's scan_en pin, and with it free the
+# capture cycle after it falls is timed as well, through the functional paths.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -57,10 +58,16 @@ set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
 
 # Crossings between clk and hclk
 # Chains never mix clocks, and the bridge synchronizers hold every other field while req is up,
-# so each path between the clocks only needs a bound on its delay, not a relation between the edges.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# so each path between the clocks' registers only needs a bound on its delay, not a relation between the edges.
+# The exceptions start at the registers, not at the clocks: scan_en, an input of clk, also drives the select pins
+# of the hclk chain's flip-flops. The tester gives both clocks the same edges in scan test, so that path keeps the
+# ordinary setup and hold checks of one 40 ns period.
+set clk_registers [all_registers -clock clk]
+set hclk_registers [all_registers -clock hclk]
+set_max_delay 8.0 -ignore_clock_latency -from $clk_registers -to [get_clocks hclk]
+set_max_delay 8.0 -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
 
-# The edges of the two clocks have no fixed phase, so a hold check between them is meaningless.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# The edges of the two clocks have no fixed phase in the bridge's crossings, so a hold check between their
+# registers is meaningless.
+set_false_path -hold -from $clk_registers -to [get_clocks hclk]
+set_false_path -hold -from $hclk_registers -to [get_clocks clk]

@@ -59,7 +59,8 @@ Main clock        ``clk``                  8.316 ns, the only clock inside a par
 AHB clock         ``hclk``                 20 ns, asynchronous to ``clk``, top only
 Functional mode   ``func``                 Both clocks at their own period, ``scan_en`` = 0,
                                            ``test_mode`` = 0
-Shift mode        ``shift``                ``scan_en`` = 1, ``test_mode`` = 1, both clocks at
+Shift mode        ``shift``                ``test_mode`` = 1, ``scan_en`` timed as an input
+                                           (shift and capture), both clocks at
                                            40 ns (25 MHz)
 Main reset        ``rst_n``                Active low, asserted asynchronously, released
                                            through a 2-stage synchronizer on ``clk``

@@ -181,6 +181,31 @@ set path_groups [dict create \
   daq_outputs [list [list -to [get_ports -quiet {daq_data[*] daq_valid daq_last}]]] \
   ahb_outputs [list [list -to [get_ports -quiet {hrdata[*] hreadyout hresp}]]]]
 
+# In shift mode scan_en is free, so its tree is timed: to every scan flip-flop's select pin, and to every clock
+# gate's test enable, at both levels. The functional constraints hold it low at sign-off, so the group is shift's.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
+  set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
+  set scan_filters {}
+  foreach {what cells} [list "scan select pins" $scan_flops "clock-gate test enables" $clock_gates] {
+    set pins [get_pins -quiet -of_objects $cells -filter "lib_pin_name == SCE"]
+    set in_partitions {}
+    set in_top {}
+    foreach pin $pins {
+      if {[string match "u_partition*" [get_full_name $pin]]} {
+        lappend in_partitions $pin
+      } else {
+        lappend in_top $pin
+      }
+    }
+    puts "Flat timing: scan_en reaches [llength $in_top] $what in the top and [llength $in_partitions] in the\
+      partitions"
+    lappend scan_filters [list -from [get_ports -quiet scan_en] -to $in_top] \
+      [list -from [get_ports -quiet scan_en] -to $in_partitions]
+  }
+  dict set path_groups scan_enable $scan_filters
+}
+
 # Report the worst path of each group, and fail a group that finds no pin or no timed path
 # A search frees the paths of the one before, so the worst filter of a group is searched again for its report.
 set check [dict get {slow setup fast hold} $corner]
@@ -213,6 +238,10 @@ foreach {group filters} $path_groups {
       break
     }
     set path [worst_path $delay $filter]
+    if {[llength $filters] > 1 && $path ne ""} {
+      puts [format "Flat timing: %s %s group %s %s slack %.3f ns to %s" $mode $corner $group $label \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
     if {$path ne "" && ($worst_filter eq "" || [get_property $path slack] < $slack)} {
       set worst_filter $filter
       set slack [get_property $path slack]

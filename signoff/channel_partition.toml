@@ -67,9 +67,10 @@ name = ["rst_n", "bx_crossing", "bus_valid", "bus_write", "bus_addr*", "bus_wdat
         "scan_in*"]
 input_ns = [-0.4, 4.5]
 
-# The chains go straight to the top's test ports, which have 10 ns of the 40 ns shift period at the chip pins.
+# The chains and the scan enable go straight to the top's test ports, which have 10 ns of the 40 ns shift period at
+# the chip pins.
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [-0.4, 20.0]
 

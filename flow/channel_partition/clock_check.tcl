@@ -16,13 +16,18 @@ puts "Clock check: $::env(PARTITION_DB) at the $corner corner"
 # Check skew and the read-clock lead
 # The lead is set at the slow corner, where the histogram loop is timed, and only reported at the others.
 set srams [lmap inst [instances_of_master RM_IHPSG13_2P_512x32_c2_bm_bist] {$inst getName}]
-lassign $::env(READ_CLOCK_LEAD_RANGE) lead_min lead_max
-if {$corner ne "slow"} {
+# At the other corners the window handed to report_clock_tree is wide enough that no lead can leave it, and the
+# verdict says that the lead is reported there, not checked.
+if {$corner eq "slow"} {
+  lassign $::env(READ_CLOCK_LEAD_RANGE) lead_min lead_max
+  set lead_rule "read-clock lead $lead_min to $lead_max ns"
+} else {
   lassign {-99 99} lead_min lead_max
+  set lead_rule "read-clock lead reported, not checked, at the $corner corner"
 }
 set misses [report_clock_tree [list $corner] $srams $::env(PARTITION_LATENCY_BUDGET) $::env(SKEW_LIMIT) \
   $lead_min $lead_max]
-check_result clock_tree $misses "skew within $::env(SKEW_LIMIT) ns, read-clock lead $lead_min to $lead_max ns"
+check_result clock_tree $misses "skew within $::env(SKEW_LIMIT) ns, $lead_rule"
 
 # Check the hold buffer share
 set share [report_hold_buffers "Clock check"]
