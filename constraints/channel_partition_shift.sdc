@@ -35,8 +35,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Scan enable
 # The top drives scan_en from its own test port, which has 10 ns at the chip pins, so the top takes half the shift
-# period here too, and the partition keeps the other half for its tree. It launches on the top's tap, so the receiver
-# pays the same 0.4 ns of OCV hold as the other top inputs.
+# period here too, and the partition keeps the other half for its tree. The top lets scan_en change from its own mean
+# register arrival, and reaches the pin through its buffer tree, so the partition keeps the -0.4 ns minimum of the
+# other top inputs, which lies below that.
 set_input_delay {*}$outside -max 20.0 [get_ports scan_en]
 set_input_delay {*}$outside -min -0.4 [get_ports scan_en]
 

@@ -39,6 +39,7 @@ set_output_delay {*}$hclk_outside -max 10.0 $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
 
 # clk domain ports
+# Every other input, scan_en and the clk chains' scan_in among them, is an input of clk.
 set clk_inputs {}
 foreach port [all_inputs] {
   if { [lsearch -exact [concat [get_ports {clk hclk}] $hclk_inputs] $port] < 0 } {
@@ -57,17 +58,17 @@ set_output_delay {*}$clk_outside -max 10.0 $clk_outputs
 set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
 
 # Crossings between clk and hclk
-# Chains never mix clocks, and the bridge synchronizers hold every other field while req is up,
-# so each path between the clocks' registers only needs a bound on its delay, not a relation between the edges.
-# The exceptions start at the registers, not at the clocks: scan_en, an input of clk, also drives the select pins
-# of the hclk chain's flip-flops. The tester gives both clocks the same edges in scan test, so that path keeps the
-# ordinary setup and hold checks of one 40 ns period.
+# Chains never mix clocks, and the bridge synchronizers hold every other field while req is up, so each path between
+# the clocks' registers only needs a bound on its delay. The tester pulses both clocks on the same edges in shift, and
+# one clock at a time in capture, so no register captures data launched by the other clock's edge in the same cycle,
+# and the hold check between their registers is meaningless. The exceptions start at each clock's registers, not at
+# the clock, because scan_en, an input of clk, also drives the select pins of the hclk chain's flip-flops, and that
+# path keeps the ordinary setup and hold checks of one 40 ns period.
 set clk_registers [all_registers -clock clk]
 set hclk_registers [all_registers -clock hclk]
 set_max_delay 8.0 -ignore_clock_latency -from $clk_registers -to [get_clocks hclk]
 set_max_delay 8.0 -ignore_clock_latency -from $hclk_registers -to [get_clocks clk]
 
-# The edges of the two clocks have no fixed phase in the bridge's crossings, so a hold check between their
-# registers is meaningless.
+# No hold check between the clocks' registers, as above
 set_false_path -hold -from $clk_registers -to [get_clocks hclk]
 set_false_path -hold -from $hclk_registers -to [get_clocks clk]

@@ -4,7 +4,8 @@ Knifefish-LBS design review
 The design was reviewed from its first specification before design work,
 and every finding below was shown on a worked case. The specification
 carries each fix. R14 to R17 were found later by reading the fixed
-specification, and were fixed the same way. The last column names the run or
+specification, and were fixed the same way. R18 was found by reading the
+constraints before release 1.0. The last column names the run or
 check that must show the fix.
 
 .. list-table::
@@ -173,6 +174,21 @@ check that must show the fix.
        trigger per crossing, and the specification says so.
      - Run ``l1_latency``: ``l1a`` held for three cycles, and a pulse in the
        second cycle only
+   * - R18
+     - ``scan_en`` is timed in no mode
+     - The functional mode holds ``scan_en`` at 0 and the shift mode held it
+       at 1, so no sign-off session timed the scan enable tree (about 5.4 ns
+       deep in each partition) to the scan select pins and clock-gate test
+       enables, nor the capture edge after ``scan_en`` falls with
+       ``test_mode`` high. The functional constraints said that the shift
+       constraints timed it.
+     - serious
+     - The shift mode holds only ``test_mode`` at 1 and times ``scan_en`` as an
+       input of the 40 ns shift clock, with 10 ns at the top's pins and 20 ns
+       at the partition's. The top's ``clk``-``hclk`` exceptions start at the
+       registers, so ``scan_en`` keeps its checks at the ``hclk`` chain.
+     - Sign-off's shift timing at both levels, and the ``scan_enable`` group
+       of flat timing
 
 Two later cases did not hold. One held that the trigger outputs miss their
 4.2 ns budget with their registers at the mean clock arrival, and the other

@@ -121,7 +121,8 @@ from the same arrival for every port. The AHB ports, ``hresetn``,
 ``scan_in[18]`` and ``scan_out[18]`` are on ``hclk`` (20 ns), and every
 other port is on ``clk`` (8.316 ns). Inputs are timed with a
 ``sg13g2_buf_2`` driver and outputs with a 20 fF load. In scan shift every
-port has 10 ns of the 40 ns period in each direction.
+port has 10 ns of the 40 ns period in each direction, and ``scan_en`` is
+timed on ``clk`` at every scan flip-flop, the ``hclk`` chain's included.
 
 Monitor keep-out
 ----------------
@@ -316,18 +317,30 @@ To test the block:
    opens every clock gate, since it drives their test enables.
 3. Give every scan port 10 ns of the period outside the block, counted
    from the mean register arrival of its clock (2.406 ns after the edge at
-   ``clk`` at the slow corner in the release run). Changing ``scan_in`` on the
-   falling edge, as the shift simulation does, and strobing ``scan_out``
-   just before the next rising edge meets that.
+   ``clk`` at the slow corner in the release run). An input, ``scan_en``
+   included, must therefore change within 10 ns of that arrival, and an
+   output is valid 10 ns before the next one. The shift simulation changes
+   ``scan_in`` on the falling edge, which lies outside this budget. The
+   slack of those paths covers it, but the constraints do not.
 4. Lower ``scan_en`` for the capture edges, and raise it again to unload.
-   Change ``scan_en`` and ``test_mode`` only with a whole 40 ns period before
-   the next edge, because ``scan_en`` fans out to every scan flip-flop and
-   needs about 5.4 ns to reach them in each partition.
+   ``scan_en`` fans out to every scan flip-flop and needs about 5.4 ns to
+   reach them in each partition, which the shift timing includes. Change
+   ``test_mode`` only with a whole 40 ns period before the next edge.
+5. Pulse ``clk`` and ``hclk`` in separate capture cycles. The shift
+   constraints waive hold between the two clocks' registers, as the
+   functional ones do. Timed without that waiver on the e29beb8 layout, the
+   bridge's ``hclk`` to ``clk`` crossings missed hold by up to 0.62 ns with
+   both clocks on one edge.
 
 The shift constraints are ``knifefish_shift.sdc`` and
 ``channel_partition_shift.sdc``. ``make scan-check`` shifts a pattern through
 every chain of the built netlist and checks what comes out, and it passed in
-the release run. Capture is timed by neither mode (see `What was not checked`_).
+the release run. The shift mode holds ``test_mode`` at 1 and leaves
+``scan_en`` free, so it times the scan enable tree to every scan select pin
+and clock-gate test enable, in setup and hold, and the capture edge after
+``scan_en`` falls, at the 40 ns period. Between ``clk`` and ``hclk`` its
+exceptions start at each clock's registers, so that ``scan_en`` keeps its
+setup and hold checks at the ``hclk`` chain.
 
 SRAMs
 -----
@@ -427,7 +440,7 @@ corners takes the slow figure, the largest.
      - held at 0
      -
    * - shift
-     - ``scan_in[3:0]``
+     - ``scan_in[3:0]``, ``scan_en``
      - in
      - -0.4
      - 20.0
@@ -445,7 +458,7 @@ corners takes the slow figure, the largest.
      - 0
      - 20.0
    * - shift
-     - ``scan_en``, ``test_mode``
+     - ``test_mode``
      - in
      - held at 1
      -
@@ -535,10 +548,8 @@ What was not checked
   and the typical corner is timed by sign-off and by the tap check alone.
 * Flat timing across both levels was run at the slow and fast corners, not
   at the typical corner.
-* Capture is timed by neither constraint set, because the functional mode
-  holds ``test_mode`` low and the shift mode holds ``scan_en`` high. No
-  capture timing with ``test_mode`` high and ``scan_en`` low was run, and no
-  ATPG was run, so the fault coverage is not known.
+* No ATPG was run, so the fault coverage is not known. Capture is timed
+  only at the 40 ns shift period.
 * The SRAM arrays have no test access (see `SRAMs`_).
 * No monitor was placed in the keep-out, and no route out of it was drawn,
   checked for DRC or taken into the IR analysis.

@@ -56,6 +56,10 @@ setup at the pin. In the functional mode ``scan_en`` is held low, and the shift 
 sign-off does, and the flow drops the setup checks from ``scan_en`` while it keeps its hold checks, as it already did
 for ``rst_n``.
 
+The claim that the shift constraints timed ``scan_en`` was wrong when this was written: they held it at 1 by case
+analysis, so no mode timed it. Since commit 95954f0 the shift constraints of both levels leave it free and time it at
+40 ns (see finding R18 of the design review and the Release 1.0 record).
+
 Result
 ------
 
