@@ -13,7 +13,7 @@ channel_partition,period_ns,8.316
 channel_partition,power_mw,13.8071
 channel_partition,setup_slack_ns,0.065599
 channel_partition,synth_cells,14261
-channel_partition,timed_endpoints,21960
+channel_partition,timed_endpoints,25597
 channel_partition,wire_length_um,967617
 knifefish,bench_full_load_end_ns,32773
 knifefish,bench_full_load_start_ns,22794
@@ -23,12 +23,12 @@ knifefish,cell_area_um2,348682
 knifefish,core_area_um2,6.05792e+06
 knifefish,die_area_um2,6.16578e+06
 knifefish,excepted_endpoints,344
-knifefish,exceptions,11
+knifefish,exceptions,10
 knifefish,hold_slack_ns,0.053142
 knifefish,max_delays_ns,8
 knifefish,period_ns,8.316
 knifefish,power_mw,71.6027
 knifefish,setup_slack_ns,0.588309
 knifefish,synth_cells,11892
-knifefish,timed_endpoints,15728
+knifefish,timed_endpoints,18564
 knifefish,wire_length_um,1.52287e+06
