@@ -14,9 +14,9 @@ outline from the flow's settings (``flow/knifefish/config.mk``,
 ``flow/channel_partition/config.mk``) and its floorplan, macro placement,
 pin placement, power grid and H-tree scripts in ``flow/knifefish``. The
 abstract of the release run gives the exact shapes. Figures that only a
-built layout can give come from the release run, ``make signoff`` from an
-empty build at commit e29beb8, which rebuilt runs P3 (partition) and T6
-(top) exactly, unless they are
+built layout can give come from the release run, release 1.0:
+``make signoff`` from an empty build at commit f73c6bf, which rebuilt the
+layouts of runs P3 (partition) and T6 (top) exactly, unless they are
 marked as run T5's, the last build at the 1,070 um outline.
 
 Outline
@@ -338,7 +338,9 @@ every chain of the built netlist and checks what comes out, and it passed in
 the release run. The shift mode holds ``test_mode`` at 1 and leaves
 ``scan_en`` free, so it times the scan enable tree to every scan select pin
 and clock-gate test enable, in setup and hold, and the capture edge after
-``scan_en`` falls, at the 40 ns period. Between ``clk`` and ``hclk`` its
+``scan_en`` falls, at the 40 ns period. In the release run's flat timing,
+``scan_en`` keeps +15.650 ns of setup (to a partition clock gate) and
++0.407 ns of hold (to a scan select pin of the top). Between ``clk`` and ``hclk`` its
 exceptions start at each clock's registers, so that ``scan_en`` keeps its
 setup and hold checks at the ``hclk`` chain.
 

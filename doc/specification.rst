@@ -501,8 +501,8 @@ registers' mean arrival matches the partitions'. The partitions' mean is
 taken as the tap arrival plus the partition's insertion from its slow
 Liberty view. The tree builder makes the top's trees below the line.
 
-The tap arrivals below are from run T6, as rebuilt by the release run,
-``make signoff`` from an empty build at commit e29beb8.
+The tap arrivals below are from run T6, as rebuilt by release 1.0,
+``make signoff`` from an empty build at commit f73c6bf.
 They are late arrivals at the partition clock pins from the ``clk`` port,
 with the 5% late derate, measured by ``make target-clock-taps`` on the
 routed top with sign-off's extraction.

@@ -124,6 +124,26 @@ the flow's ``def2stream``, outside ``make pictures``.
      - 0
      - 348,682
      - :doc:`outline_closure`
+   * - R1.0
+     - ``channel_partition``, f73c6bf, fresh clone, empty build
+     - final, SIGNOFF PASS, and PASS at the release bars
+     - +0.066 ns
+     - 0
+     - +0.049 ns
+     - 0
+     - 0
+     - 411,606
+     - :doc:`release_1_0`
+   * - R1.0
+     - ``knifefish``, f73c6bf, fresh clone, empty build
+     - final and post-route repair, SIGNOFF PASS, and PASS at the release bars
+     - +0.588 ns
+     - 0
+     - +0.053 ns
+     - 0
+     - 0
+     - 348,682
+     - :doc:`release_1_0`
 
 Runs P3 and T6 were built in one clone, made at commit 3bd2b8f and pulled forward to 77155f1 as the fixes in
 :doc:`outline_closure` landed, each level restarting from the stage that a fix changed; ``make signoff`` at
@@ -135,6 +155,11 @@ and T6 stand for the release run. Runs T4 and T5 rebuilt the partition in their 
 ``make signoff``, and it signed off with the figures of run P2. The flow's database checksums of the two runs
 agree at every stage up to the top's post-route repair, the one step that differs between their commits (the
 top's routed database is ``dbe211bc`` in both).
+
+Release 1.0 (rows R1.0) is ``make signoff`` and ``signoff run --release`` at both levels from an empty build in a
+fresh clone of f73c6bf, then ``make handoff``. It times ``scan_en`` in the shift mode, which changes only sign-off's
+shift figures. Its layouts are those of P3 and T6: every stage's database checksum is equal at both levels but the
+top's global-route database, whose routed successor is again the same.
 
 Besides the run records, :doc:`flat_timing` gives the release run's flat timing by path group and its clock spread,
 and :doc:`bench_history` the testbench's runs and the outcome of each mutant survivor.

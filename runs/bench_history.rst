@@ -235,8 +235,8 @@ Every strip was reported and the run ended without ``BENCH PASS``. The plusarg i
 Figures
 -------
 
-The figures after the bench changes are those of the release run, ``make signoff`` from an empty build at commit
-e29beb8 (``build/signoff/<level>/mutants``), and equal those of the earlier run at commit 77155f1. Runs of ``signoff run signoff/<level>.toml --only
+The figures after the bench changes are those of release 1.0, ``make signoff`` from an empty build at commit
+f73c6bf (``build/signoff/<level>/mutants``), and equal those of the earlier runs at commits e29beb8 and 77155f1. Runs of ``signoff run signoff/<level>.toml --only
 lock,design,bench,coverage,mutants -j 4`` on the same bench before it gave the same figures.
 
 .. list-table::

@@ -4,15 +4,14 @@ Flat timing by path group
 ``make flat-timing`` times the top and its four partition instances flat, from both levels' netlists and extracted
 parasitics, in one session for each mode (``func``, ``shift``) and corner (slow, fast). Besides the slack of the
 whole design, each session prints the worst path of nine groups of paths that cross a partition edge or a top port,
-and writes each of these paths in full to ``build/targets/flat/MODE_CORNER_groups.rpt`` beside its log. The slow
+and the shift sessions a tenth group for ``scan_en``. Each session writes these paths in full to ``build/targets/flat/MODE_CORNER_groups.rpt`` beside its log. The slow
 sessions report setup and the fast sessions hold. Hold between ``clk`` and ``hclk`` is a false path in both modes,
 so the bridge crossings report their 8 ns max delay at both corners. A group that matches no pin, port or clock, or
 that has no timed path, fails the check ``flat_groups_MODE_CORNER``.
 
-The figures below are an excerpt of the release run, ``make signoff`` from an empty build at commit e29beb8
-(the same figures as the earlier run at commit 77155f1), which runs
-``make flat-timing`` on the routed databases of runs P3 and T6 and on sign-off's corner extraction of both
-levels::
+The figures below are an excerpt of the release 1.0 run, ``make signoff`` from an empty build at commit f73c6bf,
+which runs ``make flat-timing`` on the routed databases (the same as those of runs P3 and T6) and on sign-off's
+corner extraction of both levels::
 
   make flat-timing FLAT_TOP_SPEF=build/signoff/knifefish/parasitics/%.spef \
     FLAT_PARTITION_SPEF=build/signoff/channel_partition/parasitics/%.spef \
@@ -34,6 +33,8 @@ ring_reads          through ``A_DOUT`` of the ring SRAMs (``u_l1_ring/g_bank[*].
 trigger_outputs     to ``trig_data``, ``trig_valid`` and ``trig_first``
 daq_outputs         to ``daq_data``, ``daq_valid`` and ``daq_last``
 ahb_outputs         to ``hrdata``, ``hreadyout`` and ``hresp``
+scan_enable         shift only: from ``scan_en`` to the scan select pins and clock-gate test enables (``SCE``), of the
+                    top and of the partitions, each of the four reported
 ==================  ===============================================================================================
 
 Worst slack of each group
@@ -44,13 +45,14 @@ Group (ns)          func, slow      shift, slow     func, fast      shift, fast
 ==================  ==============  ==============  ==============  ==============
 strip_inputs        +0.258          +25.642         +0.976          +0.976
 partition_to_top    +2.299          +26.437         +0.259          +0.259
-top_to_partition    +1.958          +23.608         +0.503          +0.503
+top_to_partition    +1.958          +15.650         +0.503          +0.503
 edge_strips         +2.989          +34.673         +1.193          +1.193
 bridge_crossings    +4.815 (max)    +4.815 (max)    +6.733 (max)    +6.733 (max)
 ring_reads          +1.265          +32.949         +2.001          +2.001
 trigger_outputs     +3.370          +29.254         +0.083          +0.083
 daq_outputs         +4.216          +29.200         +0.034          +0.034
 ahb_outputs         +9.815          +28.815         +0.185          +0.185
+scan_enable         --              +15.650         --              +0.407
 ==================  ==============  ==============  ==============  ==============
 
 The functional sessions print::
@@ -82,6 +84,50 @@ stand under their SRAM pins, keep +1.265 ns, against +0.164 ns in run T5. The de
 lies inside a partition and belongs to no group. Hold is tightest at the DAQ and trigger output ports, whose minimum
 output delay is 0 ns. The edge strips, whose launch and capture registers sit on different partition taps, keep
 +1.193 ns of hold at the fast corner.
+
+Scan enable
+-----------
+
+Up to commit 95954f0 the shift constraints held ``scan_en`` at 1, so no session timed it. They now hold only
+``test_mode`` at 1 and time ``scan_en`` as an input of ``clk`` with 10 ns of the 40 ns period, counted from the mean
+register arrival like every other port. The shift sessions print the group's four filters::
+
+  Flat timing: scan_en reaches 2823 scan select pins in the top and 14340 in the partitions
+  Flat timing: scan_en reaches 9 clock-gate test enables in the top and 208 in the partitions
+  Flat timing: shift slow group scan_enable setup slack 23.864 ns to u_ahb_slave/hrdata[23]$_DFFE_PN0P_/SCE
+  Flat timing: shift slow group scan_enable setup slack 17.908 ns to u_partition3/u_aligner.aligned[8]$_DFF_PN0_/SCE
+  Flat timing: shift slow group scan_enable setup slack 21.650 ns to u_daq_readout/g_entry[2].u_entry_gate/u_cell/SCE
+  Flat timing: shift slow group scan_enable setup slack 15.650 ns to u_partition3/u_rate.u_hold_gate.u_cell/SCE
+  Flat timing: shift fast group scan_enable hold slack 0.407 ns to u_calibration_engine/result[297]$_DFFE_PN0P_/SCE
+  Flat timing: shift fast group scan_enable hold slack 1.393 ns to u_partition0/u_aligner.g_strip[11].line[38]$_DFF_PN0_/SCE
+  Flat timing: shift fast group scan_enable hold slack 1.794 ns to u_trigger_output/u_frame_gate/u_cell/SCE
+  Flat timing: shift fast group scan_enable hold slack 2.173 ns to u_partition0/u_aligner.g_strip[19].u_line_gate.u_cell/SCE
+
+Every one of the 17,163 scan flip-flops and 217 clock gates is reached, the 108 of the ``hclk`` chain included.
+Setup is tightest at the partitions' clock gates (+15.650 ns), whose clock comes ahead of the leaf buffers that
+the flip-flops wait for. The same path is now the worst of ``top_to_partition`` in the shift mode (+23.608 ns
+before, with ``scan_en`` held). Hold is tightest at a select pin of the top, where ``scan_en`` passes three buffers
+after the port and the launch reference, a partition register near the mean arrival, comes 0.084 ns before the
+capturing flip-flop's clock::
+
+  Startpoint: scan_en (input port clocked by clk)
+  Endpoint: u_calibration_engine/result[297]$_DFFE_PN0P_
+            (rising edge-triggered flip-flop clocked by clk)
+                              0.000    1.070 v input external delay
+       1    0.018    0.026    0.016    1.085 v scan_en (in)
+       5    0.317    0.116    0.076    1.161 v fanout10338/X (sg13g2_buf_4)
+       4    0.084    0.182    0.179    1.360 v fanout9888/X (sg13g2_buf_1)
+       5    0.035    0.080    0.125    1.500 v u_calibration_engine/fanout9887/X (sg13g2_buf_1)
+                     0.080    0.004    1.504 v u_calibration_engine/result[297]$_DFFE_PN0P_/SCE (sg13g2_sdfrbpq_1)
+                              1.154 ^ u_calibration_engine/result[297]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+                              0.050    1.204   clock uncertainty
+                             -0.108    1.097   library hold time
+                                       0.407   slack (MET)
+
+In the other nine groups the shift mode's hold figures equal the functional ones, path for path. The kit's scan
+flip-flop checks hold at ``D`` and at ``SCD`` whatever ``SCE`` is, so neither mode's case analysis removes a check;
+both modes build the same clock tree, hold does not depend on the period, and every minimum port delay of the top
+is 0 ns in both. Hold differs only where a mode adds a start point, as ``scan_en`` does here.
 
 Clock skew
 ----------
@@ -131,8 +177,8 @@ Not checked
 
 * Each group reports its worst path only. Paths inside a partition, and paths of the top that cross no partition
   edge and reach no listed port, belong to no group and are covered by the whole-design slack alone.
-* The case analysis on ``scan_en`` in the shift constraints does not remove the functional data inputs of the scan
-  flip-flops, so the shift sessions time the functional paths of every group at the 40 ns period, and their hold
-  figures equal the functional ones.
+* The functional sessions hold ``scan_en`` and ``test_mode`` at 0, as sign-off does, and the shift sessions time the
+  functional paths of every group at the 40 ns period, so at the slow corner they add only the ``scan_enable``
+  group's setup to the functional sessions' figures.
 * A group whose names match nothing was seen to fail once, with a wrong ring SRAM pin name in a copy of the script.
   That case has no make target.

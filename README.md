@@ -10,27 +10,35 @@ It is built in IHP SG13G2 at 120.24 MHz, three main-clock cycles per bunch cross
 (`channel_partition`, 24 strips, two two-port SRAMs) hardened once and placed four times, plus the top level
 (`knifefish`) with four single-port SRAMs in a horizontal spine.
 
-![Routed top level, run T6](runs/knifefish_routed.png)
+![Routed top level, run T6, the layout of release 1.0](runs/knifefish_routed.png)
 
-The routed top level (run T6): the four partitions, the south pair mirrored, each with its two histogram SRAMs
+The routed top level (run T6, whose layout release 1.0 rebuilt exactly): the four partitions, the south pair mirrored, each with its two histogram SRAMs
 at its inner west corner; the spine with the monitor keep-out (white) in the west and the four level-1 ring
 SRAMs in the east, their read registers in the middle channel under their pins. The routed partition alone is in
 `runs/channel_partition_routed.png`, and the south-west corner of the top, with the strip port buffers in their
 margin and the supply ring, in `runs/knifefish_strip_margin.png`.
 
+## Release 1.0
+
+Release 1.0 is commit f73c6bf, signed off at both levels. In a fresh clone beside the specification's lock, with an
+empty build, `make signoff` on 8 threads took 2 hours 55 minutes and ended `SIGNOFF PASS` for `channel_partition` (29 checks)
+and `knifefish` (30 checks), with every check of the project's own passing. `signoff run signoff/NAME.toml
+--release` on that build, each level with its own `--out`, then ended `SIGNOFF PASS` for `channel_partition`
+(30 checks) and `knifefish` (31 checks). `make handoff` wrote its 28 views from the same build, with a manifest
+naming commit e21271d, which adds only the figures that the run wrote to `runs/signoff.csv`. `signoff/pending` is
+empty. The record is `runs/release_1_0.rst`.
+
+The release times `scan_en` in the shift mode at both levels, which no mode did before (design review, finding R18).
+The flow reads only the functional constraints, and the run rebuilt the layouts of the e29beb8 run exactly: every
+stage's database checksum is equal at both levels but the top's global-route database, whose routed successor is
+again the same. Commits after e21271d change only documents and run records. CI (`.ci/run`, empty `HOME`) passed
+on a clean clone of e21271d (31 minutes at `CI_JOBS=4`). Run numbers refer to `runs/README.rst`, and the sign-off figures are in
+`runs/signoff.csv`.
+
 ## Status
 
-Both levels sign off at the outlines of the specification's die-area goals. The release run is `make signoff`
-from an empty build in a clean clone of commit e29beb8, beside the specification's lock. It ended `SIGNOFF PASS`
-for `channel_partition` (29 checks) and for `knifefish` (30 checks), with every check of the project's own passing,
-in 2 hours 33 minutes on 8 threads, and `signoff/pending` is empty. It rebuilt runs P3 and T6 exactly: the flow's
-database checksums equal theirs at every stage from synthesis to fill at both levels, except the top's
-global-route database, whose routed successor is again the same; the post-route repair changed the same 7 cells,
-and sign-off wrote the same figures to `runs/signoff.csv` (`runs/outline_closure.rst`). P3 and T6 themselves were
-built in a clone that was pulled forward as the rebuild's fixes landed. Commits after e29beb8 change only
-documents and run records. CI (`.ci/run`, empty `HOME`) passed on a clean clone of e29beb8 (30 minutes at
-`CI_JOBS=4`, beside the release run). Run numbers refer to `runs/README.rst`, and the sign-off figures are in
-`runs/signoff.csv`.
+Both levels sign off at the outlines of the specification's die-area goals. The figures below come from the
+release 1.0 run, whose layouts are those of runs P3 and T6.
 
 **Outline and RTL freeze.** The RTL is frozen at commit e9c083f. The partition outline is 1,064 x 1,064 um
 (1,132,096 um2) and the die 2,188 x 2,818 um (6,165,784 um2), the die-area goals of the specification's limits.
@@ -41,36 +49,37 @@ both runs side by side with what changed between them.
 |---|---|---|---|
 | Trigger strips per crossing | 96 | 96 | bench `workload`, both levels |
 | Histogram updates per crossing, per partition | 6 | 6 | bench `workload`, both levels |
-| Strip-to-trigger latency | at most 12 cycles plus the programmed delay (3 cycles a crossing of D), equal for all strips | carried hits 12 cycles at D = 0 and 153 at D = 47, staying hits 9 and 150, all 96 strips equal | bench `latency_carry`, release run |
-| Partition setup and hold, func and shift, 120.24 MHz | slack at least 0 | +0.066 ns setup, +0.049 ns hold | P3 sign-off, release run |
-| Top setup and hold, func and shift | slack at least 0 | +0.588 ns setup, +0.053 ns hold | T6 sign-off, release run |
-| Flat setup and hold, both levels, func and shift | slack at least 0 | +0.065 ns setup, +0.034 ns hold | release run, flat timing on sign-off's extraction |
-| Insertion delay to any flop or SRAM | at most 5.1 ns | 2.898 ns | release run, flat timing |
-| Skew over all sinks of both levels | within 0.8 ns | 0.763 ns (0.590 ns over flip-flops alone) | release run, flat timing |
-| Tap arrivals | within 100 ps | 5 ps slow, 4 ps typical, 3 ps fast | release run, `make target-clock-taps` |
-| Partition die area | at most 1,132,096 um2 | 1,132,096 um2 (1,064 x 1,064 um) | P3 sign-off goal |
-| Top die area | at most 6,165,784 um2 | 6,165,784 um2 (2,188 x 2,818 um) | T6 sign-off goal |
-| Partition utilization | 52% | 51.69% | release run, `make target-utilization` |
-| Channels between partitions | at most 40 um | 40 um | release run, `make target-channels` |
-| Hold buffers | under 8% of cell area | partition 6.77%, top 1.50% | release run, `make target-hold-buffers` |
-| Static IR drop, both levels together | within 3% per rail | 0.248% summed (partition 0.057%, top 0.191%), supply fed at the die edges only | P3 and T6 sign-off, `make target-ir-drop` |
-| TopMetal2 spacing beside wide lines | 5 um | no place under | release run, `make target-topmetal2` |
-| Ring SRAM read paths at global routing | slack at least 0 | 128 paths, worst +1.250 ns | T6, `make top-read-paths` |
-| DRC, LVS, antennas | clean | clean at both levels | P3 and T6 sign-off |
-| Port buffers | a buffer or pad at every port | all 576 strip ports buffered at the die edge | T6 sign-off |
-| Partition size | 16,000 cells; 330,000 um2 synthesized, 375,000 to 407,000 um2 after tree and repair | 13,350 logic cells, 19,406 placed; 411,606 um2 routed | P3 sign-off |
-| Top size | 10,000 cells | 11,036 logic cells, 18,591 placed; 348,682 um2 routed | T6 sign-off |
-| All levels | about 74,000 cells | 64,436 logic cells | T6 sign-off |
-| Mutants killed | 85% | top 29 of 30; partition 26 of 30 by its own bench, 27 of 30 with the extra run | release run |
-| Line and branch coverage | 90% | top 99.4% and 97.6%, partition 99.0% and 97.8% | release run |
+| Strip-to-trigger latency | at most 12 cycles plus the programmed delay (3 cycles a crossing of D), equal for all strips | carried hits 12 cycles at D = 0 and 153 at D = 47, staying hits 9 and 150, all 96 strips equal | bench `latency_carry`, release 1.0 |
+| Partition setup and hold, func and shift, 120.24 MHz | slack at least 0 | +0.066 ns setup, +0.049 ns hold | release 1.0, partition sign-off |
+| Top setup and hold, func and shift | slack at least 0 | +0.588 ns setup, +0.053 ns hold | release 1.0, top sign-off |
+| Flat setup and hold, both levels, func and shift | slack at least 0 | +0.065 ns setup, +0.034 ns hold | release 1.0, flat timing on sign-off's extraction |
+| Insertion delay to any flop or SRAM | at most 5.1 ns | 2.898 ns | release 1.0, flat timing |
+| Skew over all sinks of both levels | within 0.8 ns | 0.763 ns (0.590 ns over flip-flops alone) | release 1.0, flat timing |
+| Tap arrivals | within 100 ps | 5 ps slow, 4 ps typical, 3 ps fast | release 1.0, `make target-clock-taps` |
+| Partition die area | at most 1,132,096 um2 | 1,132,096 um2 (1,064 x 1,064 um) | release 1.0, partition sign-off goal |
+| Top die area | at most 6,165,784 um2 | 6,165,784 um2 (2,188 x 2,818 um) | release 1.0, top sign-off goal |
+| Partition utilization | 52% | 51.69% | release 1.0, `make target-utilization` |
+| Channels between partitions | at most 40 um | 40 um | release 1.0, `make target-channels` |
+| Hold buffers | under 8% of cell area | partition 6.77%, top 1.50% | release 1.0, `make target-hold-buffers` |
+| Static IR drop, both levels together | within 3% per rail | 0.248% summed (partition 0.057%, top 0.191%), supply fed at the die edges only | release 1.0, both sign-offs and `make target-ir-drop` |
+| TopMetal2 spacing beside wide lines | 5 um | no place under | release 1.0, `make target-topmetal2` |
+| Ring SRAM read paths at global routing | slack at least 0 | 128 paths, worst +1.250 ns | release 1.0, `make top-read-paths` |
+| Scan enable in shift, both levels (flat, top's 10 ns budget) | slack at least 0 | +15.650 ns setup to a partition clock gate, +0.407 ns hold to a top select pin | release 1.0, flat timing `scan_enable` group |
+| DRC, LVS, antennas | clean | clean at both levels | release 1.0, both sign-offs |
+| Port buffers | a buffer or pad at every port | all 576 strip ports buffered at the die edge | release 1.0, top sign-off |
+| Partition size | 16,000 cells; 330,000 um2 synthesized, 375,000 to 407,000 um2 after tree and repair | 13,350 logic cells, 19,406 placed; 411,606 um2 routed | release 1.0, partition sign-off |
+| Top size | 10,000 cells | 11,036 logic cells, 18,591 placed; 348,682 um2 routed | release 1.0, top sign-off |
+| All levels | about 74,000 cells | 64,436 logic cells | release 1.0, top sign-off |
+| Mutants killed | 85% | top 29 of 30 (96.7%); partition 26 of 30 (86.7%) by its own bench, which binds at a release, 27 of 30 with the extra run | release 1.0, `--release` runs |
+| Line and branch coverage | 90% | top 99.4% and 97.6%, partition 99.0% and 97.8% | release 1.0 |
 
 Open items and known weaknesses:
 
 - The partition's histogram read-clock lead is set at the tree's estimate (at least 0.45 ns) and grows by 0.08 to
-  0.19 ns in routing, to 0.642 ns in P3. The rule has met three builds of one floorplan. A lead much above
+  0.19 ns in routing, to 0.642 ns in release 1.0 (P3's layout). The rule has met three builds of one floorplan. A lead much above
   0.7 ns would take the skew over its limit, and one under about 0.53 ns failed the read data to the overflow flag.
-- The skew over all sinks of both levels, 0.763 ns against 0.8 ns, leaves 37 ps. The partition's setup slack at
-  sign-off is +0.066 ns, against +0.153 ns in P2.
+- The skew over all sinks of both levels, 0.763 ns against 0.8 ns in release 1.0, leaves 37 ps. The partition's
+  setup slack at sign-off is +0.066 ns, against +0.153 ns in P2.
 - The clock nets across the SRAMs and the H-tree trunk are routed group by group in separate sessions, because the
   global router stops with GRT-0229 on them together. Scratch sessions on T6's tree database show that the stop
   needs the trunk's double-width rule and the other nets in one session, at the gap between the ring SRAM columns,
@@ -79,7 +88,18 @@ Open items and known weaknesses:
 - The post-route repair's clock-pin rule (0.12 ns at the slow corner) and read-path rule changed nothing in T6.
   They were written for misses of run T4 and of a trial of the new floorplan.
 - Two mutants at the histogram's prefix nodes stay survivors. Reaching them needs over a million updates of one
-  bin, and sign-off forbids a bench from preloading the SRAM inside the design (`runs/bench_history.rst`).
+  bin, and sign-off forbids a bench from preloading the SRAM inside the design (`runs/bench_history.rst`). At a
+  release the partition's extra bench run does not count, so the partition scores 26 of 30 (86.7%) against the
+  85% bar in release 1.0, and one more survivor would fail it.
+- Scan capture relies on the tester pulsing `clk` and `hclk` in separate capture cycles, since the shift
+  constraints waive hold between the two clocks' registers. In a session without that waiver on the e29beb8
+  layout, the bridge's `hclk` to `clk` crossings missed hold by up to 0.623 ns with both clocks on one edge. Capture
+  is timed at the 40 ns shift period only, and no ATPG was run.
+- The scan ports' budgets count 10 ns from the mean register arrival, but the shift simulation changes `scan_in` on
+  the falling edge, 17.6 ns after it at the slow corner. The paths' slack covers that; the constraints do not.
+- The top's shift constraints start the crossing exceptions at `all_registers -clock`, so the hand-off SDC lists
+  the registers by name, a partition instance among them. Read against the partitions' flat netlists, that name
+  matches no register inside; no partition register crosses between the clocks in this design.
 - Electromigration is bounded on the supply nets only (`make supply-em`, worst bound 49.1% of the Metal1 limit),
   from the static analysis's average currents, with the LEF's limits not derated for temperature. Signal nets were
   not checked.
@@ -128,7 +148,8 @@ Make `build` a link to a scratch folder with room for about 20 GB before you sta
 | Command | What it does | Time |
 |---|---|---|
 | `make test` | The test command: reference model, histogram unit bench, function sign-off (lock, design, bench, coverage, mutants) at both levels, the partition flow through global placement with its checks, the top placed with its floorplan check and early sign-off, scan checks, the four-state reset simulation, and the current-density check's failure case | about 20 minutes |
-| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks: scan, four-state reset, the specification's targets with flat timing on sign-off's extraction, supply feeds, the supply current-density bound and the stricter antenna reading, each with its failure case | about 2 hours 30 minutes on 8 threads from an empty build |
+| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks: scan, four-state reset, the specification's targets with flat timing on sign-off's extraction, supply feeds, the supply current-density bound and the stricter antenna reading, each with its failure case | 2 hours 33 minutes (e29beb8) and 2 hours 55 minutes (release 1.0, sharing the machine) on 8 threads from an empty build |
+| `signoff run signoff/NAME.toml --release --out DIR` | The release bars on the last `make signoff`, for each level with an `--out` of its own: nothing may be open, the testbench's extra runs do not count, and the figures must match `runs/signoff.csv` | 18 minutes for the partition on 4 threads, 13 for the top on 8 |
 | `make handoff` | The hand-off views in `build/handoff` from the last `make signoff`: both levels' GDS, netlists, SPEF at three corners, stand-alone SDC for each mode and corner, the partition's LEF and Liberty at three corners, and `htree.tcl`, with a manifest naming the commit. It fails on a missing view or one older than its database | a few minutes, after `make signoff` |
 
 Continuous integration runs `.ci/run`, which installs the packages it uses and calls `make test`.
