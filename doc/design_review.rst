@@ -190,6 +190,144 @@ check that must show the fix.
      - Sign-off's shift timing at both levels, and the ``scan_enable`` group
        of flat timing
 
+Release 1.1
+-----------
+
+The strip mask of release 1.1 was reviewed twice before its RTL was
+written. The plan of the change gave E1 to E5, and a review of the
+specification text, which worked concrete cases through it cycle by cycle,
+gave M1 to M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 33 8 32 20
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The top has no layout of its own to compare
+     - A ``[frozen]`` start that is the final layout itself compares nothing,
+       and the top's GDS holds the partition's GDS, so a top without an ECO
+       stage of its own would hand off release 1.0's partition.
+     - serious
+     - The top gets its own ECO stage and folder, which reads release 1.0's
+       routed top with the patched partition's views and writes the top's
+       database and GDS with the patched partition inside. Its ``[frozen]``
+       start is release 1.0's top DEF.
+     - ``make strip-mask-top``, sign-off's ``frozen`` check at the top
+   * - E2
+     - The mask cases have no run of their own
+     - The bench has twelve runs at most and the partition's design has
+       twelve. An ``[[extra_bench]]`` does not count at a release, where the
+       partition scores 26 of 30 mutants against 85%.
+     - serious
+     - The mask cases go into the existing runs.
+     - Runs of the patched bench, mutants at ``--release``
+   * - E3
+     - ``access_rules`` breaks under the mask
+     - The run writes all ones to a ``STRIP_CFG``, which now sets MASK, and
+       expects bit 15 to read 0 and the strip's hits afterwards.
+     - serious
+     - The patch changes the bench's register model and the reference model.
+     - Run ``access_rules`` of the patched bench
+   * - E4
+     - An ECO round out of order leaves broken wiring
+     - Fill left in place blocks the new cells, a re-connected net that keeps
+       its old wires is routed over them, and antenna diodes placed after the
+       fill find no room. Only TopMetal1 can be held as a layer.
+     - serious
+     - The stage removes the fill first, destroys the wires of every net whose
+       pins changed, the re-stitched scan nets included, repairs antennas and
+       routes again before it fills, and holds TopMetal1 alone.
+     - ``make strip-mask-partition``, sign-off's ``frozen``, ``antenna`` and
+       ``drc``
+   * - E5
+     - The new flops hang on the latest clock nets
+     - Release 1.0's latest clock sink is a strip configuration flop, on the
+       gated nets where the mask flops go, and skew has 37 ps left.
+     - serious
+     - Each mask flop goes on a leaf of its own strip's gated tree with room
+       under the fanout limit. The stage reports the sink arrivals before the
+       patch and at its global route.
+     - Clock reports of ``make strip-mask-partition``,
+       ``make strip-mask-partition-clock-check``, sign-off's ``clocks``
+   * - M1
+     - The storing edge of a write is not tied to a port event
+     - A ``STRIP_CFG`` write requested in cycle *t* is stored at the edge that
+       ends *t*\ +1. Requests in S to S+2 of frame *n* first mask frame *n*,
+       and one in S+3 frame *n*\ +1, which no text said.
+     - medium
+     - The interface gives the storing edge of a partition write, and the
+       first changed frame as the first whose strobe cycle is *t*-2 or later.
+     - Run ``cluster_edges`` of the patched bench
+   * - M2
+     - The frame rule of the trigger output ignores the mask
+     - With strip 7 masked and hit, the rule gave bit 7 = 1, and with strips
+       6, 7 and 8 hit at C = 2 it removed all three where the design keeps 6
+       and 8.
+     - medium
+     - The rule reads a masked strip as 0 before the cut.
+     - Runs ``workload`` and ``cluster_edges`` of the patched bench
+   * - M3
+     - Scan chains after the ECO are not given
+     - The ECO adds 26 scan flops to each partition, and the scan tables still
+       gave 897, 897, 897 and 894. The reset that the tester gives after a
+       scan test was not stated.
+     - medium
+     - The specification gives release 1.1's chain lengths and how the flops
+       were stitched, and the integration notes add the main reset after the
+       last unload.
+     - ``make scan-check`` on the ECO netlists
+   * - M4
+     - The new flops sit on the latest clock
+     - One more load on each of the 24 gated strip trees can push the latest
+       sink past the skew limit, and the mask flops of strips 0, 1, 22 and 23
+       launch the edge ports.
+     - medium
+     - Each mask flop goes on the leaf with room nearest to its place. The ECO
+       record gives the latest sink and the skew before and after.
+     - ``make strip-mask-partition-clock-check``, sign-off's ``clocks`` and
+       ``slack`` at both levels, flat timing
+   * - M5
+     - The output valid windows no longer hold
+     - With a MASK write stored at E4 of frame *n*, the edge outputs change in
+       cycle S+5 and ``hit_out`` in S+7, inside the windows that the port table
+       gave.
+     - low
+     - The port table gives the sampling edges, E4 for the edge strips and E6
+       for ``hit_out``, and says when a MASK write can change them.
+     - Flat timing of the edge strips and partition outputs
+   * - M6
+     - One word changes at three pipeline steps
+     - A write stored at E2 of crossing *n* gives crossing *n* the old OFFSET
+       and window but frame *n* the new DELAY and MASK, and two paragraphs
+       gave DELAY different boundaries.
+     - low
+     - The interface gives each field's step once, with this write as its
+       example.
+     - Text only
+   * - M7
+     - A broadcast mask also writes the other fields
+     - A broadcast write of strip 5's word masks strips 29, 53 and 77 and
+       overwrites their calibrated windows.
+     - low
+     - The interface says that a broadcast writes the whole word and suits
+       strips whose other fields are equal. MASK stays in ``STRIP_CFG``, where
+       release 1.1 places it.
+     - Run ``workload`` of the patched bench (broadcast mask)
+   * - M8
+     - The verification material breaks under the ECO
+     - The release 1.0 bench and model read bit 15 as 0 after a write of all
+       ones, and neither predicts masked frames.
+     - medium
+     - The patch changes the bench's register model and frame model, and the
+       reference model, with a rule for the first masked frame.
+     - Patched bench runs and ``tests/test_model.py`` of the patched copy
+
 Two later cases did not hold. One held that the trigger outputs miss their
 4.2 ns budget with their registers at the mean clock arrival, and the other
 that strip-input hold omits the clock delay ahead of the partition. Both

@@ -75,8 +75,11 @@ with D the strip's programmed delay:
   phase plus the offset is 32 or more (the hit is carried into the next
   crossing).
 
-Then the cluster cut removes every 1 whose run of adjacent 1s among the 96
-strips is wider than the programmed cut C. Strips beyond 0 and 95 read as 0.
+A strip whose MASK is 1 in cycle S+4 of the frame reads as 0 instead (see
+Configuration changes for when a write's MASK applies). Then the cluster
+cut removes every 1 whose run of adjacent 1s among the 96 strips is wider
+than the programmed cut C, so a masked strip ends a run like a strip
+without a hit. Strips beyond 0 and 95 read as 0.
 
 A hit that stays in its crossing appears in the last beat 9 cycles after
 its strobe cycle, and a carried hit 12 cycles after, plus 3 cycles for each
@@ -244,9 +247,12 @@ Port                              Dir    Function
 ``bx_crossing``                   in     Accepted strobe, registered by the top at E0
 ``strip_hit[23:0]``               in     Hit flags of the partition's strips
 ``strip_phase[119:0]``            in     Phases, strip *i* in bits 5\ *i*\ +4 to 5\ *i*
-``hit_out[23:0]``                 out    Frame bits after the cluster cut, valid after E5
-``edge_lo_out[1:0]``              out    Own aligned strips 0 and 1, valid after E3
-``edge_hi_out[1:0]``              out    Own aligned strips 22 and 23, valid after E3
+``hit_out[23:0]``                 out    Frame bits after the cluster cut, sampled by the
+                                         top at E6
+``edge_lo_out[1:0]``              out    Own aligned strips 0 and 1 after the mask, sampled
+                                         by the neighbour at E4
+``edge_hi_out[1:0]``              out    Own aligned strips 22 and 23 after the mask,
+                                         sampled by the neighbour at E4
 ``edge_lo_in[1:0]``               in     Lower neighbour's strips 22 and 23 (0 in partition 0)
 ``edge_hi_in[1:0]``               in     Upper neighbour's strips 0 and 1 (0 in partition 3)
 ``bus_valid``, ``bus_write``,     in     Bus request, one per cycle
@@ -260,7 +266,13 @@ Port                              Dir    Function
 ================================  =====  ====================================================
 
 Every partition input is captured in a register at the pin, and every
-output is driven from a register. A read request in cycle *t* returns
+output is driven from a register, except that ``edge_lo_out`` and
+``edge_hi_out`` pass the strip mask's AND gate after the tap register. In
+a steady configuration ``hit_out`` holds a frame for the three cycles S+6
+to S+8 and the edge strips for S+4 to S+6. A MASK write can change them
+in the second or third of those cycles, so the top and the neighbours
+sample them only at E6 and E4. A write request in cycle *t* stores its
+register at the edge that ends cycle *t*\ +1. A read request in cycle *t* returns
 ``bus_rdata`` with ``bus_rvalid`` high in cycle *t*\ +4, in request order.
 Writes give no response.
 
@@ -273,7 +285,8 @@ Word address    Name               Type  Reset       Fields
 0x000 - 0x2FF   ``BIN``            RO    --          Histogram count of strip *s*, phase *b* at
                                                      32\ *s* + *b*
 0x300 + s       ``STRIP_CFG``      RW    0x00007C00  [4:0] OFFSET, [9:5] WIN_START,
-                                                     [14:10] WIN_WIDTH_M1, [21:16] DELAY
+                                                     [14:10] WIN_WIDTH_M1, [15] MASK,
+                                                     [21:16] DELAY
 0x318           ``CUT``            RW    0           [1:0] 0 or 3 off, 1 cut C = 1, 2 cut C = 2
 0x319           ``RATE_GATE``      RW    10          [4:0] k, gate of 2\ :sup:`k` crossings,
                                                      k at most 20
@@ -291,6 +304,12 @@ A DELAY above ``DELAY_DEPTH``-1 is stored as ``DELAY_DEPTH``-1, and a
 RATE_GATE above 20 as 20. Reads of other addresses return 0, and writes to
 them are ignored. A half is busy while RUN is 1 or a clear runs. Fields
 outside those listed read 0.
+
+A strip with MASK = 1 is 0 in ``hit_out`` and in the edge strips that the
+neighbours receive, so it is 0 in the trigger frame, in the level-1 ring and
+in DAQ events, and every cluster cut counts it as not hit. Its histogram
+bins, ``RATE`` and the ``HIST_DROPPED`` counts go on counting its raw hits.
+Release 1.0 has no MASK: it reads bit 15 as 0 and ignores writes to it.
 
 Histogram
 ---------
@@ -334,11 +353,37 @@ old or the new value.
 Configuration changes
 ---------------------
 
-A register write takes effect at the edge that stores it. A change of a
-strip's OFFSET, window or DELAY while hits flow affects the crossings
-aligned after that edge. Hits already in the delay line are read at the
-new tap, so up to D crossings of that strip may be lost or repeated. A hit
+A register write takes effect at the edge that stores it, at the step of
+the pipeline that the field belongs to (below). When a strip's DELAY
+changes while hits flow, the hits already in the delay line are read at
+the new tap, so up to D crossings of that strip may be lost or repeated. A hit
 carried before an OFFSET change still joins the next crossing.
+
+The fields of one ``STRIP_CFG`` write take effect at different steps of
+the pipeline. With W the edge that stores the word, OFFSET and the window
+apply to the crossings aligned at an E2 edge after W, DELAY to the frames
+whose tap is selected at an E3 edge after W, MASK to the frames whose own
+and edge strips are captured at an E4 edge after W, and ``CUT`` to the
+frames cut at an E5 edge after W. A write stored at E2 of crossing *n*,
+for example, leaves crossing *n* with the old OFFSET and window, and
+gives frame *n* the new DELAY and MASK. Counted from the partition's
+request in cycle *t*, the first frame whose MASK changes is the first
+whose strobe cycle is *t*-2 or later. With the strobe of frame *n* in cycle
+S, a request in S, S+1 or S+2 changes MASK from frame *n* on, and one in
+S+3 from frame *n*\ +1.
+
+The delay line and the carry do not see MASK. Setting it also removes the
+hits of that strip that are in the delay line or carried at W, and
+clearing it delivers those that came while the strip was masked. With D =
+4, MASK set at E4 of the frame of crossing 20 keeps the strip in frame 20
+and removes it from frame 21 on, which holds the hits of crossing 17 on.
+A main reset clears every MASK, and ``hresetn`` alone leaves them as they
+are.
+
+A broadcast write of ``STRIP_CFG`` writes the whole word, OFFSET, window
+and DELAY included, into the strip of that number in every partition. Use
+it to mask strips whose other fields are equal in all four partitions, and
+otherwise write each partition's word with its own fields, read back first.
 
 A change of ``CUT`` applies to the frames cut after the edge that stores
 it. A broadcast write of ``CUT`` or ``STRIP_CFG`` reaches every partition in

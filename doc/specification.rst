@@ -29,6 +29,7 @@ edges. In every partition the same pipeline runs for all 24 strips:
 1. The channel aligner adds the strip's phase offset, tests the acceptance
    window, moves a hit whose phase plus offset reaches 32 into the next
    crossing, and delays the result by a whole number of crossings.
+   A strip whose ``MASK`` is set reads as not hit from this point on.
 2. The cluster cut removes every hit that belongs to a run of adjacent hit
    strips wider than the programmed cut. It reads two edge strips from each
    neighbouring partition, so the result is the same as a flat 96-strip cut.
@@ -101,8 +102,9 @@ E1      partition  Second input stage, ``bx_crossing`` registered
 E2      partition  Aligner: phase plus offset (the carry selects the next crossing),
                    acceptance window on the raw phase, raw phase to the histogram
 E3      partition  Delay-line tap selected and registered, edge strips launched
-                   on ``edge_lo_out`` and ``edge_hi_out``
+                   on ``edge_lo_out`` and ``edge_hi_out`` through the strip mask
 E4      partition  Neighbour edge strips captured, own hits registered again
+                   through the strip mask
 E5      partition  Cluster cut result in the output registers (``hit_out``)
 E6      top        Beat 0 (strips 0 to 31) on ``trig_data`` straight from
                    ``hit_out``. The 96-bit frame register loads for beats 1 and 2
@@ -148,7 +150,8 @@ Unit                     Function                                             Si
                          crossing, round-robin over pending hits
 ``rate_counters``        24-bit raw-hit count per strip over a gate of        48 registers of 24 bits
                          2\ :sup:`k` crossings, copied at the gate's end
-``partition_registers``  Configuration and status on the partition bus
+``partition_registers``  Configuration, strip masks and status on the
+                         partition bus
 =======================  ===================================================  ===========================
 
 Channel aligner
@@ -194,6 +197,55 @@ Hit strips                  Cut    Result
 23, 24, partition 0 off,    --     Strip 23 kept, strip 24 removed
 partition 1 at C = 1
 ==========================  =====  =================================================
+
+Strip mask
+~~~~~~~~~~
+
+``MASK`` (``STRIP_CFG`` bit 15) takes a noisy strip out of the trigger and
+leaves it visible in the histograms and rates. The mask is an AND gate on
+the tap register's output, between E3 and E4. A masked strip's aligned bit
+reads 0 at the partition's own cut register and on ``edge_lo_out`` or
+``edge_hi_out``, so the strip is 0 in its ``hit_out`` bit, in the trigger
+frame, in the level-1 ring and in DAQ events, and both its own partition's
+cut and the neighbour's cut count it as not hit. The histogram engines and
+the rate counters take the raw hits from the second input stage, ahead of
+the aligner, so the strip's bins, ``RATE``, ``HIST_DROPPED`` and its
+calibration result are the same as without the mask.
+
+The mask acts on frames, not on hits. The delay line and the carry ignore
+it, and every frame is cut with the ``MASK`` value held in the cycle between
+its E3 and E4 edges. When ``MASK`` is stored at edge W, the first frame that
+it changes is the first whose E4 edge comes after W. Setting ``MASK``
+therefore also removes the hits that were already in the delay line or had
+been carried, and clearing it delivers the hits that came while the strip
+was masked, as long as their frames are cut after W. The gate adds no
+register, so the latency stays at 12 cycles plus the programmed delay.
+
+Example, with strip 7 hit in every crossing at a raw phase that stays in
+its crossing, D = 4 and a strobe every third cycle:
+
+=========================================  =============================================
+``MASK`` write of strip 7                  Frames with strip 7
+=========================================  =============================================
+Set, stored at E4 of the frame of          Up to crossing 20. Frame 21, which holds the
+crossing 20                                hit of crossing 17, is the first without it
+Set, stored at E3 of the frame of          The same: frame 21 is cut with the new value
+crossing 21
+Cleared, stored at E4 of the frame of      From crossing 31, which holds the hit of
+crossing 30                                crossing 27, made while the strip was masked
+=========================================  =============================================
+
+A hit of crossing 16 that the offset carries into crossing 17 is in frame
+21, so it is removed by either of the first two writes.
+
+A broadcast write of ``STRIP_CFG`` stores ``MASK`` in all four partitions at
+the same edge, so strips *s*, *s*\ +24, *s*\ +48 and *s*\ +72 change in the
+same frame. A main reset clears every ``MASK``. The mask flip-flops are on
+the scan chains like the other configuration registers, so the tester must
+give a main reset after a scan test.
+
+Release 1.0 has no mask: it reads ``STRIP_CFG`` bit 15 as 0 and ignores
+writes to it. Release 1.1 adds the mask as an ECO on release 1.0's layout.
 
 Histogram engine
 ~~~~~~~~~~~~~~~~
