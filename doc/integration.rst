@@ -320,8 +320,8 @@ To test the block:
    ``clk`` at the slow corner in the release run). An input, ``scan_en``
    included, must therefore change within 10 ns of that arrival, and an
    output is valid 10 ns before the next one. The shift simulation changes
-   ``scan_in`` on the falling edge, which lies outside this budget. The
-   slack of those paths covers it, but the constraints do not.
+   ``scan_in`` and ``scan_en`` at that point, 10 ns after the rising edge at
+   the top and 20 ns at a partition, since its cells have no delay.
 4. Lower ``scan_en`` for the capture edges, and raise it again to unload.
    ``scan_en`` fans out to every scan flip-flop and needs about 5.4 ns to
    reach them in each partition, which the shift timing includes. Change
@@ -331,6 +331,10 @@ To test the block:
    functional ones do. Timed without that waiver on the e29beb8 layout, the
    bridge's ``hclk`` to ``clk`` crossings missed hold by up to 0.62 ns with
    both clocks on one edge.
+6. After the last unload, lower ``test_mode`` and hold ``rst_n`` low for 32
+   ``clk`` cycles, and ``hresetn`` for its own minimum, before functional
+   use. Shifting leaves scan data in every register, the configuration
+   registers and release 1.1's ``MASK`` bits included.
 
 The shift constraints are ``knifefish_shift.sdc`` and
 ``channel_partition_shift.sdc``. ``make scan-check`` shifts a pattern through

@@ -67,6 +67,15 @@ module scan_shift_tb;
 `endif
 
     // Shift clock, 25 MHz. The AHB clock runs on the same edges, since no chain may mix the two.
+    // The tester changes the chain inputs and scan_en at the shift budget after each rising edge: 10 ns at the
+    // chip's pins and 20 ns at a partition's. The cells have no delay here, so the edge is also the registers' mean
+    // clock arrival, from which the budgets count.
+`ifdef SCAN_TOP
+    localparam realtime INPUT_DELAY = 10ns;
+`else
+    localparam realtime INPUT_DELAY = 20ns;
+`endif
+
     initial begin
         clk = 1'b0;
         forever #20 clk = !clk;
@@ -121,19 +130,26 @@ module scan_shift_tb;
         bus_wdata = '0;
 `endif
         rst_n = 1'b1;
-        scan_en = 1'b1;
+        scan_en = 1'b0;
         test_mode = 1'b1;
         scan_in = '0;
+
+        // Enter shift at the input budget after the first rising edge
+        @(posedge clk);
+        #(INPUT_DELAY);
+        scan_en = 1'b1;
 
         // Seed one sequence a chain
         for (int chain = 0; chain < CHAINS; chain++) begin
             state[chain] = 32'h9E37_79B9 ^ (32'h0101_0101 * (chain + 1));
         end
 
-        // Shift: a new bit on every falling edge, and the output read after it
-        $display("scan_shift_tb: shifting %0d chains for %0d cycles", CHAINS, cycles);
+        // Shift: a new bit at the input budget after every rising edge, and the output read after it
+        $display("scan_shift_tb: shifting %0d chains for %0d cycles, inputs %0t after each rising edge", CHAINS,
+                 cycles, INPUT_DELAY);
         for (int cycle = 0; cycle < cycles; cycle++) begin
-            @(negedge clk);
+            @(posedge clk);
+            #(INPUT_DELAY);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 state[chain] ^= state[chain] << 13;
                 state[chain] ^= state[chain] >> 17;

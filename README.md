@@ -95,8 +95,11 @@ Open items and known weaknesses:
   constraints waive hold between the two clocks' registers. In a session without that waiver on the e29beb8
   layout, the bridge's `hclk` to `clk` crossings missed hold by up to 0.623 ns with both clocks on one edge. Capture
   is timed at the 40 ns shift period only, and no ATPG was run.
-- The scan ports' budgets count 10 ns from the mean register arrival, but the shift simulation changes `scan_in` on
-  the falling edge, 17.6 ns after it at the slow corner. The paths' slack covers that; the constraints do not.
+- The shift simulation now changes `scan_in` and `scan_en` at the budget's own point, 10 ns after the rising edge at
+  the top and 20 ns at a partition, since its cells have no delay and the edge is also the mean register arrival.
+  Until release 1.1 it changed them on the falling edge, 17.6 ns after the top's mean arrival at the slow corner.
+  The simulation has no delays, so it shows the chains' order and the protocol, not the timing, which sign-off's
+  shift mode checks.
 - The top's shift constraints start the crossing exceptions at `all_registers -clock`, so the hand-off SDC lists
   the registers by name, a partition instance among them. Read against the partitions' flat netlists, that name
   matches no register inside; no partition register crosses between the clocks in this design.
