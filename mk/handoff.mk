@@ -4,20 +4,34 @@
 handoff_saved_default_goal := $(.DEFAULT_GOAL)
 
 HANDOFF = build/handoff
-HANDOFF_LOGS = build/handoff_logs
+HANDOFF_LOGS = $(HANDOFF)_logs
 HANDOFF_THREADS ?= 2
 HANDOFF_OPENROAD = nice -n 10 openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_CHECK = $(or $(PYTHON_EXE),python3) scripts/handoff/manifest.py
 
 # Release run
 # The views are taken from the databases and extraction of the last make signoff. Nothing here builds a level, so a
-# view that is missing or older than its database fails the hand-off instead.
+# view that is missing or older than its database fails the hand-off instead. HANDOFF_RELEASE=1.0 writes release
+# 1.0's views into build/handoff_1_0, and the default, 1.1, the strip mask ECO's into build/handoff.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF = build/handoff_1_0
 TOP_RESULTS = build/knifefish/eco/results
-HANDOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
 HANDOFF_PARTITION_RESULTS = build/channel_partition/results/ihp-sg13g2/channel_partition/base
-HANDOFF_PARTITION_DB = $(HANDOFF_PARTITION_RESULTS)/6_final.odb
 HANDOFF_PARTITION_VIEWS = build/channel_partition/views
-HANDOFF_SIGNOFF = build/signoff
+HANDOFF_SIGNOFF_knifefish = build/signoff/knifefish
+HANDOFF_SIGNOFF_channel_partition = build/signoff/channel_partition
+else ifeq ($(HANDOFF_RELEASE),1.1)
+TOP_RESULTS = build/knifefish_strip_mask/results
+HANDOFF_PARTITION_RESULTS = build/channel_partition_strip_mask/results/ihp-sg13g2/channel_partition/base
+HANDOFF_PARTITION_VIEWS = build/channel_partition_strip_mask/views
+HANDOFF_SIGNOFF_knifefish = build/signoff/knifefish_strip_mask
+HANDOFF_SIGNOFF_channel_partition = build/signoff/channel_partition_strip_mask
+else
+$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
+HANDOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
+HANDOFF_PARTITION_DB = $(HANDOFF_PARTITION_RESULTS)/6_final.odb
 
 # Corners and modes
 HANDOFF_CORNERS = slow typ fast
@@ -56,9 +70,9 @@ handoff-views: $(HANDOFF_TOP_FILES) $(HANDOFF_PARTITION_FILES) $(HANDOFF_SCRIPT_
 
 # List the views with the commit, and check each against its database
 handoff-check:
-	@$(HANDOFF_CHECK) --out $(HANDOFF)/manifest.txt \
-	  --signoff knifefish=$(HANDOFF_SIGNOFF)/knifefish/report.json \
-	  --signoff channel_partition=$(HANDOFF_SIGNOFF)/channel_partition/report.json \
+	@$(HANDOFF_CHECK) --out $(HANDOFF)/manifest.txt --release $(HANDOFF_RELEASE) \
+	  --signoff knifefish=$(HANDOFF_SIGNOFF_knifefish)/report.json \
+	  --signoff channel_partition=$(HANDOFF_SIGNOFF_channel_partition)/report.json \
 	  $(foreach view,$(HANDOFF_TOP_FILES),$(view)=$(HANDOFF_TOP_DB)) \
 	  $(foreach view,$(HANDOFF_PARTITION_FILES),$(view)=$(HANDOFF_PARTITION_DB)) \
 	  $(HANDOFF_SCRIPT_FILES)
@@ -84,7 +98,7 @@ $(HANDOFF)/htree.tcl: flow/knifefish/htree.tcl
 
 # Copy sign-off's extraction at each corner
 define handoff_spef
-$(HANDOFF)/$(1)_$(2).spef: $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_KIT_$(2)).spef
+$(HANDOFF)/$(1)_$(2).spef: $(HANDOFF_SIGNOFF_$(1))/parasitics/$(HANDOFF_KIT_$(2)).spef
 	$$(handoff_copy)
 endef
 $(foreach level,knifefish channel_partition,$(foreach corner,$(HANDOFF_CORNERS),\
@@ -133,7 +147,7 @@ handoff-fail:
 	mkdir -p $(HANDOFF_FAIL)
 	cp $(HANDOFF_PARTITION_VIEWS)/channel_partition_slow.lib $(HANDOFF_FAIL)/
 	touch -r $(HANDOFF_PARTITION_DB) -d '-1 hour' $(HANDOFF_FAIL)/channel_partition_slow.lib
-	! $(HANDOFF_CHECK) --out $(HANDOFF_FAIL)/manifest.txt \
+	! $(HANDOFF_CHECK) --out $(HANDOFF_FAIL)/manifest.txt --release $(HANDOFF_RELEASE) \
 	  $(HANDOFF_FAIL)/channel_partition_slow.lib=$(HANDOFF_PARTITION_DB) \
 	  $(HANDOFF_FAIL)/channel_partition.lef=$(HANDOFF_PARTITION_DB) > $(HANDOFF_FAIL)/check.log 2>&1
 	grep "^CHECK FAIL handoff: channel_partition_slow.lib is older than $(HANDOFF_PARTITION_DB)" $(HANDOFF_FAIL)/check.log

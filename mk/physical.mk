@@ -13,9 +13,11 @@ PHYSICAL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # average limits, taking every wire at its layer's minimum width and every via as one cut. The partition's analysis
 # feeds it over its TopMetal1 pins, so its whole current bounds that layer (scripts/targets/em_bound.py).
 SUPPLY_EM_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-SUPPLY_EM_PARTITION_REPORT ?= build/signoff/channel_partition/report.json
+# SUPPLY_EM_RUN=_strip_mask reads the sign-off runs of release 1.1.
+SUPPLY_EM_RUN ?=
+SUPPLY_EM_PARTITION_REPORT ?= build/signoff/channel_partition$(SUPPLY_EM_RUN)/report.json
 SUPPLY_EM_CURRENTS ?= $(foreach level,channel_partition knifefish,$(foreach net,VDD VSS,\
-  $(level):$(net):build/signoff/$(level)/ir/$(net).current.csv))
+  $(level):$(net):build/signoff/$(level)$(SUPPLY_EM_RUN)/ir/$(net).current.csv))
 SUPPLY_EM = $(PHYSICAL_PYTHON) scripts/targets/em_bound.py --lef $(SUPPLY_EM_LEF)
 
 supply-em:

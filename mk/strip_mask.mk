@@ -122,6 +122,7 @@ $(STRIP_MASK_TOP_BUILD)/results/6_final.gds: $(STRIP_MASK_TOP_START)/6_final.odb
 	  $(STRIP_MASK_TOP_BUILD)/objects
 	$(STRIP_MASK_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/knifefish/strip_mask.tcl RUN_LOG_NAME_STEM=7_strip_mask \
 	  ECO_START_DB=$(STRIP_MASK_TOP_START)/6_final.odb ECO_START_SDC=$(STRIP_MASK_TOP_START)/6_1_fill.sdc \
+	  ECO_START_PARTITION_LEF=$(CURDIR)/build/channel_partition/views/channel_partition.lef \
 	  ECO_SLOW_SPEF=$(CURDIR)/$(RELEASE_TOP_SPEF)/slow_1p08V_125C.spef \
 	  ECO_FAST_SPEF=$(CURDIR)/$(RELEASE_TOP_SPEF)/fast_1p32V_m40C.spef
 	$(STRIP_MASK_TOP_FLOW) do-6_report do-gds

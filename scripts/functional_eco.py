@@ -475,16 +475,13 @@ class Plan:
             net = self.start.net_of(self.db(sibling), pin)
             if net is not None:
                 candidates.add(net)
+        # Take the net that already reaches nearest the new cell, so that its new branch is short
         best = None
         for net in sorted(candidates):
-            load_count = len(self.start.logic_loads(net)) + used.get(net, 0)
-            if load_count >= self.max_fanout:
+            loads = self.start.logic_loads(net)
+            if len(loads) + used.get(net, 0) >= self.max_fanout:
                 continue
-            driver = self.start.driver(net)
-            if driver is None:
-                continue
-            dx, dy = self.start.location(driver)
-            distance = math.hypot(dx - x, dy - y)
+            distance = min(math.hypot(lx - x, ly - y) for lx, ly in (self.start.location(load) for load in loads))
             if best is None or distance < best[0]:
                 best = (distance, net)
         if best is None:

@@ -158,6 +158,7 @@ top-signoff: top-eco
 
 # Supply feed points for signoff/knifefish.toml, from the top's floorplan
 TOP_POWER_DB = $(TOP_BUILD)/results/2_floorplan.odb
+TOP_POWER_CONFIG ?= signoff/knifefish.toml
 POWER_SOURCES = POWER_EDGE_GAP_UM=10 nice -n 10 openroad -no_init -no_splash -exit scripts/power_sources.tcl
 .PHONY: top-power-sources top-power-sources-check top-power-sources-fail
 
@@ -171,7 +172,7 @@ top-power-sources-check: top-power-sources
 	TOP_DB=$(TOP_POWER_DB) POWER_CHECK_CONFIG=signoff/knifefish.toml POWER_SOURCES_OUT=$(TOP_BUILD)/power_sources_check.toml \
 	  $(POWER_SOURCES) > $(TOP_BUILD)/power_sources_check.log 2>&1 \
 	  || { grep "^Power sources\|^CHECK" $(TOP_BUILD)/power_sources_check.log; exit 1; }
-	sed -n '/^\[power\]/,$$p' signoff/knifefish.toml | diff - $(TOP_BUILD)/power_sources.toml
+	sed -n '/^\[power\]/,$$p' $(TOP_POWER_CONFIG) | diff - $(TOP_BUILD)/power_sources.toml
 	@echo "top-power-sources-check: the feed points match the floorplan and lie at the die edges"
 
 # Show that a feed point inside the die is refused

@@ -33,6 +33,7 @@ def git(*words):
 
 parser = argparse.ArgumentParser(description="List the hand-off views and check each against its database")
 parser.add_argument("--out", required=True, help="manifest file to write")
+parser.add_argument("--release", required=True, help="release whose views these are")
 parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT",
                     help="sign-off report of a level, whose verdict and inputs are listed")
 parser.add_argument("views", nargs="+", metavar="VIEW[=DATABASE]",
@@ -49,7 +50,7 @@ try:
 except (OSError, RuntimeError) as error:
     commit, changed = None, []
     failures.append(f"no commit to name: {error}")
-lines.append(f"Knifefish-LBS hand-off views in {os.path.dirname(arguments.out) or '.'}")
+lines.append(f"Knifefish-LBS release {arguments.release} hand-off views in {os.path.dirname(arguments.out) or '.'}")
 if commit:
     tree = f"dirty working tree, {len(changed)} paths changed or untracked" if changed else "clean working tree"
     lines.append(f"Commit {commit} ({tree})")
