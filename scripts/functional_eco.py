@@ -11,6 +11,8 @@ STATE_PATTERNS = ("dfrbp", "dllrq", "dlhq", "lgcp", "RM_IHPSG13")
 BUFFER_PATTERNS = ("sg13g2_buf_", "sg13g2_dlygate")
 ANTENNA_PATTERNS = ("antenna",)
 CONTROL_PINS = ("CLK", "RESET_B", "SCE")
+STRONG_TREE_PINS = ("RESET_B",)
+STRONG_BUFFERS = ("sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16")
 
 
 def is_state(master):
@@ -475,6 +477,13 @@ class Plan:
             net = self.start.net_of(self.db(sibling), pin)
             if net is not None:
                 candidates.add(net)
+
+        # A reset pin takes a net of the reset tree's upper levels, whose strong buffers carry a long branch within
+        # the recovery time, where one has room
+        if pin in STRONG_TREE_PINS:
+            strong = self.strong_tree_nets(candidates)
+            if any(len(self.start.logic_loads(net)) + used.get(net, 0) < self.max_fanout for net in strong):
+                candidates = strong
         # Take the net that already reaches nearest the new cell, so that its new branch is short
         best = None
         for net in sorted(candidates):
@@ -488,6 +497,27 @@ class Plan:
             raise SystemExit(f"ECO plan: no {pin} net with room for {name}")
         used[best[1]] = used.get(best[1], 0) + 1
         return best[1]
+
+    # The nets of a buffer tree above the given leaves that strong buffers drive
+    def strong_tree_nets(self, leaves):
+        found = set()
+        work = list(leaves)
+        seen = set()
+        while work:
+            net = work.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = self.start.driver(net)
+            if driver is None or driver[0] == "":
+                continue
+            master = self.start.insts[driver[0]]["master"]
+            if not is_buffer(master):
+                continue
+            if master.startswith(STRONG_BUFFERS):
+                found.add(net)
+            work.append(self.start.net_of(driver[0], "A"))
+        return found
 
     # Split new nets with too many loads into groups, each behind a buffer near its loads
     def buffer_fanout(self):

@@ -67,12 +67,12 @@ eco_annotate $corners $spefs $eco_dir
 report_corner_slack "ECO global route" $corners
 report_clock_tree $corners $srams $::env(PARTITION_LATENCY_BUDGET) $::env(SKEW_LIMIT) {*}$::env(READ_CLOCK_LEAD_RANGE)
 
-# Mend hold at the new and reconnected register inputs
+# Mend hold and removal at the new and reconnected register inputs
 set endpoints {}
 foreach name [lsort -unique $::eco_changed_pins] {
   lassign [split $name /] inst_name pin_name
   set inst [$block findInst $inst_name]
-  if {$inst ne "NULL" && $pin_name in {D SCD} && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {$inst ne "NULL" && $pin_name in {D SCD RESET_B} && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
     lappend endpoints $name
   }
 }
