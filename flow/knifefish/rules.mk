@@ -169,7 +169,7 @@ top-power-sources: top-floorplan
 
 # Show that the feed points in the sign-off configuration are the floorplan's, every one at a die edge
 top-power-sources-check: top-power-sources
-	TOP_DB=$(TOP_POWER_DB) POWER_CHECK_CONFIG=signoff/knifefish.toml POWER_SOURCES_OUT=$(TOP_BUILD)/power_sources_check.toml \
+	TOP_DB=$(TOP_POWER_DB) POWER_CHECK_CONFIG=$(TOP_POWER_CONFIG) POWER_SOURCES_OUT=$(TOP_BUILD)/power_sources_check.toml \
 	  $(POWER_SOURCES) > $(TOP_BUILD)/power_sources_check.log 2>&1 \
 	  || { grep "^Power sources\|^CHECK" $(TOP_BUILD)/power_sources_check.log; exit 1; }
 	sed -n '/^\[power\]/,$$p' $(TOP_POWER_CONFIG) | diff - $(TOP_BUILD)/power_sources.toml
