@@ -22,7 +22,8 @@ def level_drops(level, path):
             report = json.load(stream)
     except (OSError, ValueError) as error:
         cannot_run(f"no sign-off report of {level} at '{path}' ({error})")
-    if report.get("name") != level:
+    # A configuration of the level (release 1.1's ECO) names the level's design as its top
+    if level not in (report.get("name"), report.get("top")):
         cannot_run(f"the report at '{path}' is of {report.get('name')}, not of {level}")
     items = report.get("checks", {}).get("ir", {}).get("items")
     if not items:
