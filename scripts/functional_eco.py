@@ -158,12 +158,13 @@ class Patched:
 
 
 class Plan:
-    def __init__(self, start, patched, prefix, max_fanout, fanout_buffer):
+    def __init__(self, start, patched, prefix, max_fanout, fanout_buffer, reset_buffer="sg13g2_buf_8"):
         self.start = start
         self.patched = patched
         self.prefix = prefix
         self.max_fanout = max_fanout
         self.fanout_buffer = fanout_buffer
+        self.reset_buffer = reset_buffer
         self.serial = 0
         self.new_cells = {}
         self.new_nets = {}
@@ -448,9 +449,24 @@ class Plan:
                                       sum(p[1] for p in points) / len(points))
         self.location = {name: (int(x), int(y)) for name, (x, y) in location.items()}
 
-    # Connect clock, reset and scan enable of new state elements to a sibling's net that has room
+    # Connect clock, reset and scan enable of new state elements to a sibling's net that has room. The reset pins
+    # share a branch of their own: one strong buffer at their centre on a strong net of the reset tree, which the
+    # fanout buffering below splits into groups, so that the tree's own nets take a single new load.
     def control_nets(self):
         used = {}
+        reset_pins = [name for name in sorted(self.new_state) if self.new_cells[name]["inputs"].get("RESET_B", 0) is None]
+        if reset_pins:
+            points = [self.location[name] for name in reset_pins]
+            x = int(sum(p[0] for p in points) / len(points))
+            y = int(sum(p[1] for p in points) / len(points))
+            root = self.fresh("reset")
+            branch = self.add_net()
+            self.location[root] = (x, y)
+            self.new_cells[root] = {"master": self.reset_buffer, "inputs": {"A": None}, "outputs": {"X": branch},
+                                    "source": "reset", "siblings": self.new_cells[reset_pins[0]]["siblings"]}
+            self.new_cells[root]["inputs"]["A"] = self.nearest_sibling_net(root, "RESET_B", x, y, used)
+            for name in reset_pins:
+                self.new_cells[name]["inputs"]["RESET_B"] = branch
         for name in sorted(self.new_state):
             entry = self.new_cells[name]
             x, y = self.location[name]
@@ -482,13 +498,14 @@ class Plan:
         # the recovery time, where one has room
         if pin in STRONG_TREE_PINS:
             strong = self.strong_tree_nets(candidates)
-            if any(len(self.start.logic_loads(net)) + used.get(net, 0) < self.max_fanout for net in strong):
+            if any(self.fanout(net) + used.get(net, 0) < self.max_fanout for net in strong):
                 candidates = strong
-        # Take the net that already reaches nearest the new cell, so that its new branch is short
+        # Take the net that already reaches nearest the new cell, so that its new branch is short. Room counts every
+        # load of the net, antenna diodes included.
         best = None
         for net in sorted(candidates):
             loads = self.start.logic_loads(net)
-            if len(loads) + used.get(net, 0) >= self.max_fanout:
+            if self.fanout(net) + used.get(net, 0) >= self.max_fanout:
                 continue
             distance = min(math.hypot(lx - x, ly - y) for lx, ly in (self.start.location(load) for load in loads))
             if best is None or distance < best[0]:
@@ -497,6 +514,9 @@ class Plan:
             raise SystemExit(f"ECO plan: no {pin} net with room for {name}")
         used[best[1]] = used.get(best[1], 0) + 1
         return best[1]
+
+    def fanout(self, net):
+        return len(self.start.nets.get(net, {"loads": []})["loads"])
 
     # The nets of a buffer tree above the given leaves that strong buffers drive
     def strong_tree_nets(self, leaves):

@@ -148,7 +148,8 @@ for entry in arguments.whole:
         power_mw = float(report["figures"]["power_mw"])
     except (OSError, ValueError, KeyError, TypeError) as error:
         cannot_run(f"no power figure of {level} in '{path}' ({error!r})")
-    if report.get("name") != level:
+    # A configuration of the level (release 1.1's ECO) names the level's design as its top
+    if level not in (report.get("name"), report.get("top")):
         cannot_run(f"the report at '{path}' is of {report.get('name')}, not of {level}")
     rule = layers[layer]
     current_ma = power_mw / arguments.supply_volts
