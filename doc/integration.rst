@@ -19,6 +19,15 @@ built layout can give come from the release run, release 1.0:
 layouts of runs P3 (partition) and T6 (top) exactly, unless they are
 marked as run T5's, the last build at the 1,070 um outline.
 
+Release 1.1 adds the strip mask (``STRIP_CFG`` bit 15) as an ECO on release
+1.0's layout. Its block has the same outline, pins, abstract, supply and
+clock structure as release 1.0's, so everything in these notes applies to
+both. Only the partition's layout inside the top's GDS, the netlists, the
+parasitics and the partition's timing models differ, and ``make handoff``
+writes release 1.1's views (``make handoff HANDOFF_RELEASE=1.0`` writes
+release 1.0's into ``build/handoff_1_0``). The scan chains of each
+partition are 901, 904, 904 and 902 flip-flops long in release 1.1.
+
 Outline
 -------
 
@@ -299,6 +308,7 @@ and none ends on the first stage of a synchronizer.
 ``scan_in``, ``scan_out`` bit  Clock      Flip-flops                    Release run
 =============================  =========  ============================  =======================
 4\ *p* to 4\ *p*\ +3           ``clk``    Partition *p*, four chains    897, 897, 897 and 894
+                                                                        (1.1: 901, 904, 904, 902)
 16 and 17                      ``clk``    Top logic                     1,358 and 1,357
 18                             ``hclk``   Every ``hclk`` flip-flop      108
 =============================  =========  ============================  =======================

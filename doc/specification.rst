@@ -890,7 +890,8 @@ Full scan uses muxed scan flip-flops.
 =========================  ======  ========================================
 Chains                     Count   Length as built
 =========================  ======  ========================================
-Per partition              4       897, 897, 897 and 894 (3,585 flip-flops)
+Per partition, 1.0         4       897, 897, 897 and 894 (3,585 flip-flops)
+Per partition, 1.1         4       901, 904, 904 and 902 (3,611 flip-flops)
 Top, ``clk``               2       1,358 and 1,357 (2,715 flip-flops)
 Top, ``hclk``              1       108, every ``hclk`` flip-flop
 Total                      19
@@ -906,6 +907,39 @@ The partition chains pass to top ports directly, on ``scan_in`` and
 ``scan_out`` bits 4\ *p* to 4\ *p*\ +3 for partition *p*, with 16 and 17 the
 top ``clk`` chains and 18 the ``hclk`` chain. No chain mixes clocks, and no
 chain ends on a synchronizer's first stage. Shift runs at 25 MHz.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the strip mask to release 1.0's routed databases as an ECO,
+so that the rest of the layout keeps the figures that release 1.0 signed
+off. The RTL, model and testbench changes are one patch, which make applies
+to a copy of the frozen files. The patched partition RTL is synthesized
+with release 1.0's settings, and a planner copies every register input or
+port whose logic now depends on a new register or on ``bus_wdata[15]`` into
+the routed partition, cell for cell from that synthesis. Registers are
+matched by name, and where synthesis numbered one, by the name of the net
+on its output. A copied gate whose inputs and cell equal those of a gate in
+the database is taken from the database, and so is a net that an unchanged
+register reads. Buffers that serve a changed input alone stay in front of
+it.
+
+The 26 new flip-flops are the 24 ``MASK`` bits, the request bit of
+``bus_wdata[15]`` and the read bit of ``MASK``. Each takes the clock and
+scan enable net of a neighbour on its own clock with room under
+the fanout limit of 8, the one nearest its place, so every ``MASK`` bit
+hangs on a leaf of its strip's gated configuration tree. Their reset pins
+share a branch of their own, a strong buffer on the reset tree's upper
+level with a fanout tree below it, because release 1.0's reset tree had
+0.150 ns of recovery slack left and could not take 26 more loads on its
+leaves. Each is stitched
+into a chain after a flip-flop of the same clock, and the first two
+flip-flops of chain 1 move to the end of chain 0, where the chains meet at
+the south edge, because chain 0 has no configuration flip-flop of any
+strip. The chains are then 901, 904, 904 and 902 long. New register inputs
+whose hold slack is under 0.1 ns get delay cells. The top keeps every cell
+and wire of release 1.0; only the partition's layout inside its GDS
+changes, since the partition's pins, outline and blockages are unchanged.
 
 Verification
 ------------

@@ -144,6 +144,26 @@ the flow's ``def2stream``, outside ``make pictures``.
      - 0
      - 348,682
      - :doc:`release_1_0`
+   * - R1.1
+     - ``channel_partition``, strip mask ECO, 19d1403
+     - ECO routed, SIGNOFF FAIL (recovery, fanout)
+     - -0.245 ns (recovery)
+     - 5.266 ns (recovery)
+     - +0.079 ns
+     - 0
+     - 0
+     - 415,668
+     - :doc:`release_1_1`
+   * - R1.1
+     - ``knifefish``, strip mask ECO, 19d1403
+     - release 1.0's top with the patched partition, sign-off not finished
+     - +0.651 ns
+     - 0
+     - +0.053 ns
+     - 0
+     - 0
+     - 348,682
+     - :doc:`release_1_1`
 
 Runs P3 and T6 were built in one clone, made at commit 3bd2b8f and pulled forward to 77155f1 as the fixes in
 :doc:`outline_closure` landed, each level restarting from the stage that a fix changed; ``make signoff`` at
@@ -160,6 +180,10 @@ Release 1.0 (rows R1.0) is ``make signoff`` and ``signoff run --release`` at bot
 fresh clone of f73c6bf, then ``make handoff``. It times ``scan_en`` in the shift mode, which changes only sign-off's
 shift figures. Its layouts are those of P3 and T6: every stage's database checksum is equal at both levels but the
 top's global-route database, whose routed successor is again the same.
+
+Release 1.1 (rows R1.1) is the strip mask ECO on release 1.0's routed databases, made in the development checkout
+on a copy of the release 1.0 run's build. The partition's row gives sign-off's worst slack at the slow corner, a
+recovery check; setup misses by 0.122 ns, from ``rst_n`` to the enables of four clock gates.
 
 Besides the run records, :doc:`flat_timing` gives the release run's flat timing by path group and its clock spread,
 and :doc:`bench_history` the testbench's runs and the outcome of each mutant survivor.

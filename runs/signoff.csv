@@ -15,6 +15,22 @@ channel_partition,setup_slack_ns,0.065599
 channel_partition,synth_cells,14261
 channel_partition,timed_endpoints,25597
 channel_partition,wire_length_um,967617
+channel_partition_strip_mask,bench_full_load_end_ns,32773
+channel_partition_strip_mask,bench_full_load_start_ns,22794
+channel_partition_strip_mask,bench_histogram_updates_per_crossing,6
+channel_partition_strip_mask,bench_trigger_strips_per_crossing,96
+channel_partition_strip_mask,cell_area_um2,415668
+channel_partition_strip_mask,core_area_um2,1.09765e+06
+channel_partition_strip_mask,die_area_um2,1.1321e+06
+channel_partition_strip_mask,excepted_endpoints,0
+channel_partition_strip_mask,exceptions,2
+channel_partition_strip_mask,hold_slack_ns,0.079171
+channel_partition_strip_mask,period_ns,8.316
+channel_partition_strip_mask,power_mw,13.8744
+channel_partition_strip_mask,setup_slack_ns,-0.244798
+channel_partition_strip_mask,synth_cells,14451
+channel_partition_strip_mask,timed_endpoints,25779
+channel_partition_strip_mask,wire_length_um,1.03098e+06
 knifefish,bench_full_load_end_ns,32773
 knifefish,bench_full_load_start_ns,22794
 knifefish,bench_histogram_updates_per_crossing,6
@@ -32,3 +48,19 @@ knifefish,setup_slack_ns,0.588309
 knifefish,synth_cells,11892
 knifefish,timed_endpoints,18564
 knifefish,wire_length_um,1.52287e+06
+knifefish_strip_mask,bench_full_load_end_ns,32773
+knifefish_strip_mask,bench_full_load_start_ns,22794
+knifefish_strip_mask,bench_histogram_updates_per_crossing,6
+knifefish_strip_mask,bench_trigger_strips_per_crossing,96
+knifefish_strip_mask,cell_area_um2,348682
+knifefish_strip_mask,core_area_um2,6.05792e+06
+knifefish_strip_mask,die_area_um2,6.16578e+06
+knifefish_strip_mask,excepted_endpoints,344
+knifefish_strip_mask,exceptions,10
+knifefish_strip_mask,hold_slack_ns,0.053142
+knifefish_strip_mask,max_delays_ns,8
+knifefish_strip_mask,period_ns,8.316
+knifefish_strip_mask,setup_slack_ns,0.639011
+knifefish_strip_mask,synth_cells,11892
+knifefish_strip_mask,timed_endpoints,18572
+knifefish_strip_mask,wire_length_um,1.52287e+06

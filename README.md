@@ -18,6 +18,53 @@ SRAMs in the east, their read registers in the middle channel under their pins. 
 `runs/channel_partition_routed.png`, and the south-west corner of the top, with the strip port buffers in their
 margin and the supply ring, in `runs/knifefish_strip_margin.png`.
 
+## Release 1.1
+
+Release 1.1 adds a strip mask: `MASK` in bit 15 of each strip's `STRIP_CFG` takes a noisy strip out of the trigger,
+the level-1 ring and both partitions' cluster cuts, while its histogram bins and `RATE` go on counting its raw hits.
+It is built as an ECO on release 1.0's routed databases: `eco/strip_mask.patch` changes a copy of the frozen RTL,
+reference model and testbench, `make strip-mask-partition` applies the patched partition's synthesis to release
+1.0's routed partition, and `make strip-mask-top` writes release 1.0's top again with the patched partition inside.
+The record is `runs/release_1_1.rst`.
+
+**Release 1.1 is not signed off.** The figures below come from the ECO stages and sign-off runs at commit 19d1403,
+made on 8 threads in the development checkout on a copy of the release 1.0 run's build, so that they start from
+release 1.0's routed databases. `make signoff` from an empty build at the release commit, `signoff run --release` on
+the ECO configurations and `make handoff` of release 1.1's views were not run.
+
+- The partition's ECO ended `SIGNOFF FAIL`, with 28 checks passed. It misses recovery on its reset tree at the slow
+  corner (-0.245 ns, 73 reset pins; release 1.0 had +0.150 ns), setup from `rst_n` to four clock gates' enables
+  (-0.122 ns), and the fanout limit on two buffered sample address nets (11 against 8). Each stands in `signoff/pending`.
+  The 26 new flip-flops must take the main reset, and three ways of joining them to a reset tree that release 1.0
+  left with 0.150 ns missed (`runs/release_1_1.rst`). The fanout miss comes from the ECO planner, which gives the
+  new `MASK` read multiplexer the nets that its synthesis reads without checking their room under the fanout limit,
+  and so puts three more loads on two buffered sample address nets.
+- A fourth way, a reset branch of the new flip-flops' own on one strong buffer, is in the planner at HEAD. Its
+  routed partition meets recovery with +0.23 ns and setup with +0.16 ns on the flow's extraction, and its sign-off
+  ended SIGNOFF FAIL (28 checks passed; electrical, record failed), the fanout miss of the earlier run unchanged; record failed because that checkout's runs/signoff.csv has no row for it, the run being without --record. The top was not run again with it.
+- Flat timing finds 0.832 ns of skew over all sinks of both levels against the specification's 0.8 ns (release 1.0:
+  0.763 ns). The `MASK` flip-flops hang on leaves of the strip configuration trees, whose sinks were already the
+  latest (design review, finding E5), and the latest sink is now a `MASK` flip-flop at 2.966 ns. A leaf with an
+  earlier arrival for them is the next step. It stands in `signoff/pending`.
+- The partition's utilization is 52.20% against the specification's 52%. The outline is frozen, and the 26 new scan
+  flip-flops alone take about 1,430 um2 of the 1,300 um2 that release 1.0 left under 52%, so no ECO of this change
+  can meet it at this outline. It stands in `signoff/pending`.
+- The top, release 1.0's with the patched partition inside: its sign-off run had passed 28 checks, the slack and the `[frozen]` comparison among them, when this was written; its DRC, `levels` (which needs the partition's sign-off to pass), goals and record were still running.
+- Every other check passed on the ECO at both levels, among them the `[frozen]` comparison with release 1.0
+  (partition: no start cell moved, one dead gate removed, 227 cells added against a goal of at most 306; top: no
+  change), equivalence and RTL checks against the patched RTL, the partition's DRC, LVS at both levels, antennas, IR drop,
+  the strict antenna reading (worst gate 215.2, within 220), the supply current bound and the function checks
+  on the patched bench: the partition's mutants score 28 of 30 and the top's 29 of 30, no mask-logic mutant
+  survives, and coverage is 99.1% of lines and 97.8% of branches. The project's scan shift simulation passes
+  through every chain of both ECO netlists (partition chains 901, 904, 904 and 902), and the four-state reset
+  simulation passes on the patched RTL.
+- CI (`.ci/run`, empty `HOME`) passed on a clean clone of 3a42118 in 33 minutes. The commits after it change only
+  the ECO stage's scripts, the IR drop, supply current and power feed checks' handling of release 1.1's files
+  (each failing case was run again and still fails), and documents.
+
+Release 1.0 stays buildable beside it: `make` builds release 1.0's databases from the frozen files as before,
+`make signoff` signs off both releases, and `make handoff HANDOFF_RELEASE=1.0` writes release 1.0's views.
+
 ## Release 1.0
 
 Release 1.0 is commit f73c6bf, signed off at both levels. In a fresh clone beside the specification's lock, with an
@@ -150,10 +197,11 @@ Make `build` a link to a scratch folder with room for about 20 GB before you sta
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | The test command: reference model, histogram unit bench, function sign-off (lock, design, bench, coverage, mutants) at both levels, the partition flow through global placement with its checks, the top placed with its floorplan check and early sign-off, scan checks, the four-state reset simulation, and the current-density check's failure case | about 20 minutes |
-| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks: scan, four-state reset, the specification's targets with flat timing on sign-off's extraction, supply feeds, the supply current-density bound and the stricter antenna reading, each with its failure case | 2 hours 33 minutes (e29beb8) and 2 hours 55 minutes (release 1.0, sharing the machine) on 8 threads from an empty build |
+| `make test` | The test command: reference model and its release 1.1 copy, histogram unit bench, function sign-off (lock, design, bench, coverage, mutants) at both levels of both releases, the partition flow through global placement with its checks, the top placed with its floorplan check and early sign-off, scan checks, the four-state reset simulation, and the current-density check's failure case | about 20 minutes |
+| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks, then release 1.1's ECO stages with their sign-off (`signoff/*_strip_mask.toml`) and the same checks on them: scan, four-state reset, the specification's targets with flat timing on sign-off's extraction, supply feeds, the supply current-density bound and the stricter antenna reading, each with its failure case | 2 hours 33 minutes (e29beb8) and 2 hours 55 minutes (release 1.0, sharing the machine) on 8 threads from an empty build |
 | `signoff run signoff/NAME.toml --release --out DIR` | The release bars on the last `make signoff`, for each level with an `--out` of its own: nothing may be open, the testbench's extra runs do not count, and the figures must match `runs/signoff.csv` | 18 minutes for the partition on 4 threads, 13 for the top on 8 |
-| `make handoff` | The hand-off views in `build/handoff` from the last `make signoff`: both levels' GDS, netlists, SPEF at three corners, stand-alone SDC for each mode and corner, the partition's LEF and Liberty at three corners, and `htree.tcl`, with a manifest naming the commit. It fails on a missing view or one older than its database | a few minutes, after `make signoff` |
+| `make strip-mask-partition`, `make strip-mask-top` | Release 1.1's ECO stages on release 1.0's routed partition and top, with `make strip-mask-partition-views`, `make strip-mask-partition-clock-check` and `make strip-mask-pictures` (the close-up of the new cells) | about 15 minutes and 3 minutes on 8 threads |
+| `make handoff` | The hand-off views in `build/handoff` from the last `make signoff`, of release 1.1 (`HANDOFF_RELEASE=1.0` writes release 1.0's into `build/handoff_1_0`): both levels' GDS, netlists, SPEF at three corners, stand-alone SDC for each mode and corner, the partition's LEF and Liberty at three corners, and `htree.tcl`, with a manifest naming the commit. It fails on a missing view or one older than its database | a few minutes, after `make signoff` |
 
 Continuous integration runs `.ci/run`, which installs the packages it uses and calls `make test`.
 
@@ -164,6 +212,7 @@ Continuous integration runs `.ci/run`, which installs the packages it uses and c
 | `rtl/` | SystemVerilog RTL, one module per file, with SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | Self-checking top-level testbench, which also serves the partition |
 | `model/` | Python reference model |
+| `eco/` | Release 1.1's patch to the frozen RTL, model and testbench (`strip_mask.patch`) |
 | `tests/` | Model checks, the histogram unit bench, and the inputs that show the project's checks failing |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Flow settings and hooks per level, and a small Tcl library in `flow/lib` |
