@@ -156,8 +156,8 @@ the flow's ``def2stream``, outside ``make pictures``.
      - :doc:`release_1_1`
    * - R1.1
      - ``knifefish``, strip mask ECO, 19d1403
-     - release 1.0's top with the patched partition, sign-off not finished
-     - +0.651 ns
+     - release 1.0's top with the patched partition, SIGNOFF OPEN (levels)
+     - +0.639 ns
      - 0
      - +0.053 ns
      - 0

@@ -93,7 +93,7 @@ Verdicts
 Configuration                    Verdict
 ===============================  ===============================================================================
 ``channel_partition_strip_mask``  SIGNOFF FAIL: 28 checks passed; ``slack`` and ``electrical`` failed
-``knifefish_strip_mask``          not finished when this record was written: 28 checks had passed, and drc, levels, goals and record were still to come
+``knifefish_strip_mask``          SIGNOFF OPEN: 30 checks passed; ``levels`` open (``signoff/pending``)
 ===============================  ===============================================================================
 
 The partition's misses, which stand in ``signoff/pending``:
@@ -187,7 +187,7 @@ Partition hold buffers (``make targets``)       6.77%                   7.00%
 Partition skew and latency (sign-off, own)      0.439 ns, 1.512 ns      0.455 ns, 1.558 ns
 Partition signal wire                           967,617 um              1,030,984 um
 Partition static IR drop                        0.057%                  0.057%
-Top setup, hold (sign-off)                      +0.588 ns, +0.053 ns    +0.651 ns, +0.053 ns (the top stage's own timing)
+Top setup, hold (sign-off)                      +0.588 ns, +0.053 ns    +0.639 ns, +0.053 ns
 Flat setup, hold (sign-off's extraction)        +0.065 ns, +0.034 ns    +0.120 ns, +0.016 ns
 Insertion delay, skew (flat)                    2.898 ns, 0.763 ns      2.966 ns, 0.832 ns
 Tap spread, slow, typical, fast                 5, 4, 3 ps              5, 4, 3 ps

@@ -60,6 +60,7 @@ knifefish_strip_mask,exceptions,10
 knifefish_strip_mask,hold_slack_ns,0.053142
 knifefish_strip_mask,max_delays_ns,8
 knifefish_strip_mask,period_ns,8.316
+knifefish_strip_mask,power_mw,71.8726
 knifefish_strip_mask,setup_slack_ns,0.639011
 knifefish_strip_mask,synth_cells,11892
 knifefish_strip_mask,timed_endpoints,18572

@@ -49,10 +49,10 @@ the ECO configurations and `make handoff` of release 1.1's views were not run.
 - The partition's utilization is 52.20% against the specification's 52%. The outline is frozen, and the 26 new scan
   flip-flops alone take about 1,430 um2 of the 1,300 um2 that release 1.0 left under 52%, so no ECO of this change
   can meet it at this outline. It stands in `signoff/pending`.
-- The top, release 1.0's with the patched partition inside: its sign-off run had passed 28 checks, the slack and the `[frozen]` comparison among them, when this was written; its DRC, `levels` (which needs the partition's sign-off to pass), goals and record were still running.
+- The top, release 1.0's with the patched partition inside: `SIGNOFF OPEN`, with 30 checks passed, its DRC, slack (+0.639 ns setup, +0.053 ns hold) and `[frozen]` comparison among them, and `levels` open, since it needs the partition's sign-off to pass.
 - Every other check passed on the ECO at both levels, among them the `[frozen]` comparison with release 1.0
   (partition: no start cell moved, one dead gate removed, 227 cells added against a goal of at most 306; top: no
-  change), equivalence and RTL checks against the patched RTL, the partition's DRC, LVS at both levels, antennas, IR drop,
+  change), equivalence and RTL checks against the patched RTL, DRC and LVS at both levels, antennas, IR drop,
   the strict antenna reading (worst gate 215.2, within 220), the supply current bound and the function checks
   on the patched bench: the partition's mutants score 28 of 30 and the top's 29 of 30, no mask-logic mutant
   survives, and coverage is 99.1% of lines and 97.8% of branches. The project's scan shift simulation passes
