@@ -19,7 +19,9 @@ PARTITION_BUILD := $(PROJECT_ROOT)/build/$(PARTITION)
 PARTITION_RESULTS := $(PARTITION_BUILD)/results/ihp-sg13g2/$(PARTITION)/base
 PARTITION_CHECKS := $(PARTITION_BUILD)/checks
 PARTITION_VIEWS := $(PARTITION_BUILD)/views
-PARTITION_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Run the stock flow one step at a time. Under the -j of make signoff, its floorplan rules race: the copy of
+# 2_1_floorplan.sdc was asked for before the step that writes it had run, and the floorplan stopped.
+PARTITION_FLOW = nice -n 10 $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(PARTITION_BUILD) NUM_CORES=$(NUM_CORES)
 PARTITION_OPENROAD = FLOW_LIBRARY=$(PROJECT_ROOT)/flow/lib nice -n 10 openroad -no_init -threads $(NUM_CORES) -exit
 PARTITION_FLOORPLAN_CHECK = $(PYTHON_EXE) scripts/check_floorplan.py --db $(PARTITION_RESULTS)/3_3_place_gp.odb

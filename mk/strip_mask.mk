@@ -28,7 +28,7 @@ STRIP_MASK_PARTITION_LOGS = $(STRIP_MASK_PARTITION_BUILD)/logs/ihp-sg13g2/channe
 STRIP_MASK_PARTITION_VIEWS = $(STRIP_MASK_PARTITION_BUILD)/views
 STRIP_MASK_PARTITION_RTL = $(foreach name,$(shell $(PYTHON_EXE) -c "import json; \
   print(' '.join(json.load(open('designs/$(PARTITION).json'))['files']))"),$(CURDIR)/$(STRIP_MASK_SOURCE)/$(name))
-STRIP_MASK_PARTITION_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+STRIP_MASK_PARTITION_FLOW = nice -n 10 $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PARTITION_CONFIG) WORK_HOME=$(STRIP_MASK_PARTITION_BUILD) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(STRIP_MASK_PARTITION_RTL)"
 STRIP_MASK_KIT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -62,6 +62,7 @@ $(STRIP_MASK_PARTITION_RESULTS)/5_4_strip_mask_global_route.odb: $(STRIP_MASK_ST
 	  ECO_FAST_SPEF=$(CURDIR)/$(RELEASE_PARTITION_SPEF)/fast_1p32V_m40C.spef \
 	  ECO_PATCHED_JSON=$(STRIP_MASK_PARTITION_RESULTS)/1_2_yosys.json ECO_PLANNER=$(CURDIR)/scripts/functional_eco.py \
 	  ECO_SPEF_FILTER=$(CURDIR)/scripts/spef_without.py ECO_HOLD_MARGIN=0.1 ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 \
+	  ECO_AREA_SETUP_MARGIN=0.3 ECO_AREA_HOLD_MARGIN=0.1 \
 	  PYTHON_EXE=$(PYTHON_EXE)
 	@grep "^ECO" $(STRIP_MASK_PARTITION_LOGS)/5_4_strip_mask.log
 
@@ -106,7 +107,7 @@ strip-mask-partition-clock-check: strip-mask-partition
 STRIP_MASK_TOP_BUILD = $(CURDIR)/build/knifefish_strip_mask
 STRIP_MASK_TOP_START = $(CURDIR)/build/knifefish/eco/results
 RELEASE_TOP_SPEF = build/signoff/knifefish/parasitics
-STRIP_MASK_TOP_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/knifefish/config.mk \
+STRIP_MASK_TOP_FLOW = nice -n 10 $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/knifefish/config.mk \
 	WORK_HOME=$(STRIP_MASK_TOP_BUILD) RESULTS_DIR=$(STRIP_MASK_TOP_BUILD)/results LOG_DIR=$(STRIP_MASK_TOP_BUILD)/logs \
 	REPORTS_DIR=$(STRIP_MASK_TOP_BUILD)/reports OBJECTS_DIR=$(STRIP_MASK_TOP_BUILD)/objects NUM_CORES=$(NUM_CORES) \
 	PARTITION_VIEWS=$(STRIP_MASK_PARTITION_VIEWS)

@@ -13,6 +13,7 @@ ANTENNA_PATTERNS = ("antenna",)
 CONTROL_PINS = ("CLK", "RESET_B", "SCE")
 STRONG_TREE_PINS = ("RESET_B",)
 STRONG_BUFFERS = ("sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16")
+SMALL_CLOCK_TREE = 32
 
 
 def is_state(master):
@@ -430,8 +431,18 @@ class Plan:
             for name, entry in self.new_cells.items():
                 if net in entry["inputs"].values():
                     anchors[name].append(self.start.location(("", port)))
-        location = {}
+        # A new flop on a small gated clock tree sits among the flops of that tree, so that its clock branch is short
+        # and it arrives with them
+        fixed = {}
+        for name in self.new_state:
+            siblings = self.new_cells[name].get("siblings", [])
+            if 0 < len(siblings) <= SMALL_CLOCK_TREE:
+                points = [self.start.location((self.db(sibling), pin)) for sibling, pin in siblings]
+                fixed[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        location = dict(fixed)
         for name in self.new_cells:
+            if name in fixed:
+                continue
             points = anchors[name]
             if points:
                 location[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
@@ -443,6 +454,8 @@ class Plan:
             location.setdefault(name, centre)
         for _ in range(20):
             for name in sorted(self.new_cells):
+                if name in fixed:
+                    continue
                 points = anchors[name] + [location[other] for other in links[name]]
                 if points:
                     location[name] = (sum(p[0] for p in points) / len(points),
@@ -487,11 +500,11 @@ class Plan:
                 break
         return pins
 
-    def nearest_sibling_net(self, name, pin, x, y, used):
-        candidates = set()
+    def nearest_sibling_net(self, name, pin, x, y, used, whole_tree=None):
+        candidates = set(whole_tree or [])
         for sibling, _ in self.new_cells[name]["siblings"]:
             net = self.start.net_of(self.db(sibling), pin)
-            if net is not None:
+            if net is not None and whole_tree is None:
                 candidates.add(net)
 
         # A reset pin takes a net of the reset tree's upper levels, whose strong buffers carry a long branch within
@@ -510,6 +523,24 @@ class Plan:
             distance = min(math.hypot(lx - x, ly - y) for lx, ly in (self.start.location(load) for load in loads))
             if best is None or distance < best[0]:
                 best = (distance, net)
+        if best is None and not whole_tree:
+            # Every sibling's net is full: take another leaf of the same buffer tree, a net that drives this pin of
+            # other cells and no buffer, so that the signal arrives as late as at the siblings
+            tree = set()
+            leaves = set()
+            work = [self.buffer_source(net) for net in candidates]
+            while work:
+                net = work.pop()
+                if net in tree:
+                    continue
+                tree.add(net)
+                loads = [load for load in self.start.nets.get(net, {"loads": []})["loads"] if load[0]]
+                buffers = [inst for inst, _ in loads if is_buffer(self.start.insts[inst]["master"])]
+                for inst in buffers:
+                    work.append(self.start.net_of(inst, "X"))
+                if not buffers and any(load_pin == pin for _, load_pin in loads):
+                    leaves.add(net)
+            return self.nearest_sibling_net(name, pin, x, y, used, whole_tree=sorted(leaves))
         if best is None:
             raise SystemExit(f"ECO plan: no {pin} net with room for {name}")
         used[best[1]] = used.get(best[1], 0) + 1
@@ -538,6 +569,67 @@ class Plan:
                 found.add(net)
             work.append(self.start.net_of(driver[0], "A"))
         return found
+
+    # Keep start nets within the fanout limit. New loads on a full net move to another net of the same buffer tree
+    # (the nearest up its chain first) with room for them all, or go behind a new buffer on the nearest net of that
+    # tree with room for one more load.
+    def start_net_room(self):
+        new_loads = {}
+        for name, entry in sorted(self.new_cells.items()):
+            for pin, net in sorted(entry["inputs"].items()):
+                if net is None or net in self.new_nets or pin in CONTROL_PINS:
+                    continue
+                new_loads.setdefault(net, []).append((name, pin))
+        added = {}
+        for net, loads in sorted(new_loads.items()):
+            if self.fanout(net) + len(loads) <= self.max_fanout:
+                continue
+            chain = [net]
+            while True:
+                driver = self.start.driver(chain[-1])
+                if driver is None or driver[0] == "" or not self.start.insts[driver[0]]["master"].startswith("sg13g2_buf_"):
+                    break
+                chain.append(self.start.net_of(driver[0], "A"))
+            tree = []
+            work = [chain[-1]]
+            while work:
+                current = work.pop(0)
+                if current in tree:
+                    continue
+                tree.append(current)
+                for inst, pin in self.start.nets.get(current, {"loads": []})["loads"]:
+                    if inst and self.start.insts[inst]["master"].startswith("sg13g2_buf_"):
+                        work.append(self.start.net_of(inst, "X"))
+            points = [self.location[cell] for cell, _ in loads]
+            x = sum(p[0] for p in points) / len(points)
+            y = sum(p[1] for p in points) / len(points)
+
+            def distance(other):
+                pins = self.start.logic_loads(other) or [self.start.driver(other)]
+                return min(math.hypot(px - x, py - y) for px, py in (self.start.location(pin) for pin in pins))
+
+            order = chain + sorted((other for other in tree if other not in chain), key=distance)
+            room = [other for other in order if self.fanout(other) + added.get(other, 0) + len(loads) <= self.max_fanout]
+            if room:
+                target = room[0]
+                for cell, pin in loads:
+                    self.new_cells[cell]["inputs"][pin] = target
+                added[target] = added.get(target, 0) + len(loads)
+                log(f"net {net}: {self.fanout(net)} loads, {len(loads)} new loads taken from {target}")
+                continue
+            room = [other for other in order if self.fanout(other) + added.get(other, 0) < self.max_fanout]
+            if not room or len(loads) > self.max_fanout:
+                raise SystemExit(f"ECO plan: no net of the function of {net} has room for {len(loads)} new loads")
+            target = room[0]
+            buffer = self.fresh("fanout")
+            output = self.add_net()
+            self.location[buffer] = (int(x), int(y))
+            self.new_cells[buffer] = {"master": self.fanout_buffer, "inputs": {"A": target},
+                                      "outputs": {"X": output}, "source": "fanout"}
+            for cell, pin in loads:
+                self.new_cells[cell]["inputs"][pin] = output
+            added[target] = added.get(target, 0) + 1
+            log(f"net {net}: {self.fanout(net)} loads, {len(loads)} new loads behind a buffer on {target}")
 
     # Split new nets with too many loads into groups, each behind a buffer near its loads
     def buffer_fanout(self):
@@ -838,6 +930,7 @@ def main():
     if args.scan_chains:
         plan.trace_chains(args.scan_chains)
         plan.stitch()
+    plan.start_net_room()
     plan.buffer_fanout()
     plan.sweep()
     plan.write_tcl(args.tcl)

@@ -53,6 +53,9 @@ puts "ECO: [llength $::eco_new_insts] cells added, [llength $::eco_removed_insts
 eco_legalize
 check_placement -verbose
 
+# Win back the patch's area from cells with slack to spare, since the outline is frozen
+eco_recover_area $::env(ECO_AREA_SETUP_MARGIN) $::env(ECO_AREA_HOLD_MARGIN)
+
 # Take the wires off every net whose pins changed, the re-stitched chain links included, and route them globally
 foreach name [lsort -unique $::eco_changed_nets] {
   set net [$block findNet $name]
@@ -79,6 +82,9 @@ foreach name [lsort -unique $::eco_changed_pins] {
 puts "ECO: [llength $endpoints] new or reconnected register inputs"
 eco_repair_hold $endpoints $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_CELL) eco_strip_mask $corners $spefs $eco_dir
 report_corner_slack "ECO after hold repair" $corners
+foreach corner $corners {
+  report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+}
 set worst_setup {}
 set worst_hold {}
 foreach name $endpoints {

@@ -21,7 +21,7 @@ ABSTRACT_SDC ?= $(abspath constraints/channel_partition_func.sdc)
 ABSTRACT_NETLIST ?= $(TOP_BUILD)/stub/channel_partition.v
 ABSTRACT_RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/channel_partition.json"))["files"]))')
 
-TOP_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+TOP_FLOW = nice -n 10 $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_BUILD)/results LOG_DIR=$(TOP_BUILD)/logs \
   REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects NUM_CORES=$(TOP_THREADS) \
   PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
@@ -119,7 +119,7 @@ top-do-%:
 
 # Repair the routed top on its extracted wires, then write the final report and layout of the repaired database
 TOP_ECO = $(TOP_BUILD)/eco
-TOP_ECO_FLOW = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+TOP_ECO_FLOW = nice -n 10 $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_ECO) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/logs \
   REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects NUM_CORES=$(TOP_THREADS) \
   PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)

@@ -168,8 +168,24 @@ proc eco_repair_hold {pins margin cell prefix corners spefs dir} {
     if {[llength $failing] == 0} {
       break
     }
-    global_route -start_incremental
+    # Delay a reset group at its new buffer's input, once for the whole group
+    set targets {}
     foreach name $failing {
+      lassign [split $name /] inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$pin_name eq "RESET_B"} {
+        set driver [eco_net_driver [[$inst findITerm $pin_name] getNet]]
+        if {$driver ne "NULL" && [lsearch -exact $::eco_new_insts [$driver getName]] >= 0
+            && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+          set name "[$driver getName]/A"
+        }
+      }
+      if {$name ni $targets} {
+        lappend targets $name
+      }
+    }
+    global_route -start_incremental
+    foreach name $targets {
       incr added
       lassign [split $name /] inst_name pin_name
       set inst [$block findInst $inst_name]
@@ -197,6 +213,16 @@ proc eco_repair_hold {pins margin cell prefix corners spefs dir} {
   }
   puts "ECO: $added delay cells for hold"
   return $added
+}
+
+# The instance that drives a net, or NULL
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
 
 # Legalize the new cells with every start cell locked
@@ -363,4 +389,80 @@ proc eco_guide_open_nets {} {
     incr restored
   }
   puts "ECO: $restored nets without wires to route again"
+}
+
+# Downsize cells off the critical paths to win back the patch's area. Clock tree cells, hold delay cells, ties,
+# antenna diodes and the patch's own cells keep their size, and so does every cell with an output whose setup slack
+# (slow corner) or hold slack (fast corner) is under the given margin. The nets of resized cells are routed again.
+proc eco_recover_area {setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set new [dict create]
+  foreach name $::eco_new_insts {
+    dict set new $name 1
+  }
+  set kept 0
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isFiller]} {
+      continue
+    }
+    dict set masters [$inst getName] [$master getName]
+    set keep [expr {[dict exists $new [$inst getName]] || [regexp {dlygate|tie|antenna} [$master getName]]}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$keep || $net eq "NULL"} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set keep 1
+      } elseif {[$iterm isOutputSignal]} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {([string is double -strict $setup] && $setup < $setup_margin)
+            || ([string is double -strict $hold] && $hold < $hold_margin)} {
+          set keep 1
+        }
+      }
+    }
+    if {$keep} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  set before [eco_cell_area]
+  repair_timing -recover_power 100 -setup_margin $setup_margin
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      continue
+    }
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      lappend resized [$inst getName]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend ::eco_changed_nets [$net getName]
+        }
+      }
+    }
+  }
+  set ::eco_resized_insts $resized
+  puts [format "ECO: %d cells kept their size, %d resized, cell area %.0f to %.0f um2" $kept [llength $resized] \
+    $before [eco_cell_area]]
+}
+
+# Standard-cell area without fill, in um2
+proc eco_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isFiller]} {
+      continue
+    }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
 }
