@@ -400,6 +400,7 @@ proc eco_recover_area {setup_margin hold_margin} {
   foreach name $::eco_new_insts {
     dict set new $name 1
   }
+  set under_clock [eco_cells_under_clock_wires Metal2]
   set kept 0
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -408,7 +409,8 @@ proc eco_recover_area {setup_margin hold_margin} {
       continue
     }
     dict set masters [$inst getName] [$master getName]
-    set keep [expr {[dict exists $new [$inst getName]] || [regexp {dlygate|tie|antenna} [$master getName]]}]
+    set keep [expr {[dict exists $new [$inst getName]] || [dict exists $under_clock [$inst getName]]
+                    || [regexp {dlygate|tie|antenna} [$master getName]]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$keep || $net eq "NULL"} {
@@ -452,6 +454,62 @@ proc eco_recover_area {setup_margin hold_margin} {
   set ::eco_resized_insts $resized
   puts [format "ECO: %d cells kept their size, %d resized, cell area %.0f to %.0f um2" $kept [llength $resized] \
     $before [eco_cell_area]]
+}
+
+# Cells that a clock net's wire on the layer crosses, as a dictionary of names. Those wires stay as they are, so a
+# cell below one keeps its pins where they are.
+proc eco_cells_under_clock_wires {layer_name} {
+  set block [ord::get_db_block]
+  set bin [ord::microns_to_dbu 20]
+  set margin [ord::microns_to_dbu 0.48]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend buckets $x,$y $inst
+      }
+    }
+  }
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        set x_low [expr {[$shape xMin] - $margin}]
+        set x_high [expr {[$shape xMax] + $margin}]
+        for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+          for {set y [expr {[$shape yMin] / $bin}]} {$y <= [$shape yMax] / $bin} {incr y} {
+            if {![dict exists $buckets $x,$y]} {
+              continue
+            }
+            foreach inst [dict get $buckets $x,$y] {
+              set box [$inst getBBox]
+              if {[$box xMin] < $x_high && [$box xMax] > $x_low && [$box yMin] < [$shape yMax]
+                  && [$box yMax] > [$shape yMin]} {
+                dict set found [$inst getName] 1
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "ECO: [dict size $found] cells under clock wires on $layer_name"
+  return $found
 }
 
 # Standard-cell area without fill, in um2
