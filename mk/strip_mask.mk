@@ -50,6 +50,7 @@ $(STRIP_MASK_PARTITION_RESULTS)/1_2_yosys.json: $(STRIP_MASK_PARTITION_RESULTS)/
 # The ECO round on the routed database: the patch and its global routes, then detailed routing, the final report
 # and the layout, each a step of its own
 STRIP_MASK_ROUTE_ITERATIONS ?= 8
+STRIP_MASK_CLOCK_RULES_OFF ?= 1
 strip-mask-partition: strip-mask-partition-synth
 	$(MAKE) --no-print-directory $(STRIP_MASK_PARTITION_RESULTS)/6_final.gds
 
@@ -62,7 +63,7 @@ $(STRIP_MASK_PARTITION_RESULTS)/5_4_strip_mask_global_route.odb: $(STRIP_MASK_ST
 	  ECO_FAST_SPEF=$(CURDIR)/$(RELEASE_PARTITION_SPEF)/fast_1p32V_m40C.spef \
 	  ECO_PATCHED_JSON=$(STRIP_MASK_PARTITION_RESULTS)/1_2_yosys.json ECO_PLANNER=$(CURDIR)/scripts/functional_eco.py \
 	  ECO_SPEF_FILTER=$(CURDIR)/scripts/spef_without.py ECO_HOLD_MARGIN=0.1 ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 \
-	  ECO_AREA_SETUP_MARGIN=0.3 ECO_AREA_HOLD_MARGIN=0.1 \
+	  ECO_AREA_SETUP_MARGIN=1.0 ECO_AREA_HOLD_MARGIN=0.1 \
 	  PYTHON_EXE=$(PYTHON_EXE)
 	@grep "^ECO" $(STRIP_MASK_PARTITION_LOGS)/5_4_strip_mask.log
 
@@ -70,7 +71,7 @@ $(STRIP_MASK_PARTITION_RESULTS)/6_final.gds: $(STRIP_MASK_PARTITION_RESULTS)/5_4
   flow/channel_partition/strip_mask_route.tcl flow/lib/eco.tcl
 	$(STRIP_MASK_PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/channel_partition/strip_mask_route.tcl \
 	  RUN_LOG_NAME_STEM=5_5_strip_mask_route ECO_START_SDC=$(STRIP_MASK_START)/6_final.sdc \
-	  ECO_ROUTE_ITERATIONS=$(STRIP_MASK_ROUTE_ITERATIONS)
+	  ECO_ROUTE_ITERATIONS=$(STRIP_MASK_ROUTE_ITERATIONS) ECO_CLOCK_RULES_OFF=$(STRIP_MASK_CLOCK_RULES_OFF)
 	$(STRIP_MASK_PARTITION_FLOW) do-6_report do-gds
 	@grep "^ECO" $(STRIP_MASK_PARTITION_LOGS)/5_5_strip_mask_route.log
 	@echo "strip-mask-partition: layout in $@"

@@ -175,6 +175,7 @@ class Plan:
         self.removed = []
         self.reused = 0
         self.estimate = 0
+        self.collapsed = 0
 
     def fresh(self, kind):
         self.serial += 1
@@ -325,6 +326,12 @@ class Plan:
                   for input_pin in self.patched.inputs(name)}
         outputs = self.patched.outputs(name)
         self.estimate += 1
+
+        # Synthesis buffers are wires here, since the release flow removes them at the floorplan
+        # (REMOVE_ABC_BUFFERS), and the planner buffers new nets for fanout itself
+        if is_buffer(cell["type"]) and list(inputs) == ["A"]:
+            self.collapsed += 1
+            return inputs["A"]
         existing = self.same_gate(cell["type"], inputs, outputs)
         if existing is not None:
             self.reused += 1
@@ -937,7 +944,8 @@ def main():
     summary = plan.summary()
     json.dump(summary, open(args.summary, "w"), indent=2)
     log(f"{summary['estimate_cells']} cells in the patch's synthesis, {summary['added_cells']} to add, "
-        f"{summary['reused_nets']} nets taken from the start, {len(summary['removed_cells'])} to remove")
+        f"{summary['reused_nets']} nets taken from the start, {plan.collapsed} synthesis buffers left out, "
+        f"{len(summary['removed_cells'])} to remove")
     return 0
 
 

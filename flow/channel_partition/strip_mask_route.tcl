@@ -34,12 +34,14 @@ foreach net [$block getNets] {
 eco_keep_guides [lsort -unique $reroute]
 
 # Take the clock nets' non-default rules off while routing, and put them back after
-# With the rules on, the router holds every new wire to double spacing from the kept clock wires, and it reported
-# the same 277 spacing violations on release 1.0's own routed database, which sign-off's DRC passed. The clock
-# wires keep the width and spacing that they were routed with.
+# With the rules on, the router reported 277 spacing violations on release 1.0's own routed database, which
+# sign-off's DRC passed, and a trial with them on (ECO_CLOCK_RULES_OFF=0) still had 377 after rerouting the clock
+# nets that they named. With them off, signal wires may run at the minimum spacing beside the kept clock wires,
+# which makes the partition's clock about 50 ps later at the slow corner. The clock wires keep the width and
+# spacing that they were routed with.
 set clock_rules [dict create]
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  if {$::env(ECO_CLOCK_RULES_OFF) && [$net getNonDefaultRule] ne "NULL"} {
     dict set clock_rules [$net getName] [$net getNonDefaultRule]
     $net setNonDefaultRule NULL
   }

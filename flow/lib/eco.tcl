@@ -418,6 +418,9 @@ proc eco_recover_area {setup_margin hold_margin} {
       }
       if {[$net getSigType] eq "CLOCK"} {
         set keep 1
+      } elseif {[$iterm isOutputSignal] && [eco_drives_macro $net]} {
+        # An SRAM input's transition limit is tighter than the cells' own, and repair_timing did not hold it
+        set keep 1
       } elseif {[$iterm isOutputSignal]} {
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         set setup [get_property $pin slack_max]
@@ -454,6 +457,7 @@ proc eco_recover_area {setup_margin hold_margin} {
   set ::eco_resized_insts $resized
   puts [format "ECO: %d cells kept their size, %d resized, cell area %.0f to %.0f um2" $kept [llength $resized] \
     $before [eco_cell_area]]
+  report_check_types -max_slew -max_capacitance -violators
 }
 
 # Cells that a clock net's wire on the layer crosses, as a dictionary of names. Those wires stay as they are, so a
@@ -510,6 +514,16 @@ proc eco_cells_under_clock_wires {layer_name} {
   }
   puts "ECO: [dict size $found] cells under clock wires on $layer_name"
   return $found
+}
+
+# Whether a net reaches a macro's pin
+proc eco_drives_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Standard-cell area without fill, in um2
