@@ -250,11 +250,15 @@ gave M1 to M8.
      - Release 1.0's latest clock sink is a strip configuration flop, on the
        gated nets where the mask flops go, and skew has 37 ps left.
      - serious
-     - Each mask flop goes on a leaf of its own strip's gated tree with room
-       under the fanout limit. The stage reports the sink arrivals before the
-       patch and at its global route.
+     - Each mask flop is placed among the flops of its own strip's gated
+       tree and goes on the nearest leaf of that tree with room under the
+       fanout limit. The stage reports the sink arrivals before the patch and
+       at its global route. The latest sink stays a release 1.0 flop, but the
+       ECO's routing makes the partition's whole clock later, and flat skew
+       misses (``signoff/pending``).
      - Clock reports of ``make strip-mask-partition``,
-       ``make strip-mask-partition-clock-check``, sign-off's ``clocks``
+       ``make strip-mask-partition-clock-check``, sign-off's ``clocks``,
+       ``make flat-timing``
    * - M1
      - The storing edge of a write is not tied to a port event
      - A ``STRIP_CFG`` write requested in cycle *t* is stored at the edge that

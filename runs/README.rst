@@ -144,7 +144,7 @@ the flow's ``def2stream``, outside ``make pictures``.
      - 0
      - 348,682
      - :doc:`release_1_0`
-   * - R1.1
+   * - E1
      - ``channel_partition``, strip mask ECO, 19d1403
      - ECO routed, SIGNOFF FAIL (recovery, fanout)
      - -0.245 ns (recovery)
@@ -154,10 +154,40 @@ the flow's ``def2stream``, outside ``make pictures``.
      - 0
      - 415,668
      - :doc:`release_1_1`
-   * - R1.1
+   * - E1
      - ``knifefish``, strip mask ECO, 19d1403
      - release 1.0's top with the patched partition, SIGNOFF OPEN (levels)
      - +0.639 ns
+     - 0
+     - +0.053 ns
+     - 0
+     - 0
+     - 348,682
+     - :doc:`release_1_1`
+   * - E2
+     - ``channel_partition``, strip mask ECO, 15b31d6
+     - ECO routed, SIGNOFF FAIL (setup, SRAM address slew)
+     - -0.064 ns
+     - -0.122 ns
+     - +0.066 ns
+     - 0
+     - 0
+     - 413,358
+     - :doc:`release_1_1`
+   * - R1.1
+     - ``channel_partition``, strip mask ECO, 0bf8522, on a fresh clone's release 1.0 build
+     - ECO routed, SIGNOFF PASS, and PASS at the release bars
+     - +0.095 ns
+     - 0
+     - +0.058 ns
+     - 0
+     - 0
+     - 413,522
+     - :doc:`release_1_1`
+   * - R1.1
+     - ``knifefish``, strip mask ECO, 0bf8522, on a fresh clone's release 1.0 build
+     - release 1.0's top with the patched partition, SIGNOFF PASS, and PASS at the release bars
+     - +0.623 ns
      - 0
      - +0.053 ns
      - 0
@@ -181,9 +211,10 @@ fresh clone of f73c6bf, then ``make handoff``. It times ``scan_en`` in the shift
 shift figures. Its layouts are those of P3 and T6: every stage's database checksum is equal at both levels but the
 top's global-route database, whose routed successor is again the same.
 
-Release 1.1 (rows R1.1) is the strip mask ECO on release 1.0's routed databases, made in the development checkout
-on a copy of the release 1.0 run's build. The partition's row gives sign-off's worst slack at the slow corner, a
-recovery check; setup misses by 0.122 ns, from ``rst_n`` to the enables of four clock gates.
+Release 1.1 is the strip mask ECO on release 1.0's routed databases. Rows E1 and E2 are trials in the development
+checkout on a copy of the release 1.0 run's build: E1's partition row gives a recovery check (setup missed by
+0.122 ns from ``rst_n`` to four clock gates' enables), and E2's sign-off ran without ``--record``. Rows R1.1 are the release run of :doc:`release_1_1`, whose partition start database
+equals release 1.0's by checksum.
 
 Besides the run records, :doc:`flat_timing` gives the release run's flat timing by path group and its clock spread,
 and :doc:`bench_history` the testbench's runs and the outcome of each mutant survivor.

@@ -19,18 +19,18 @@ channel_partition_strip_mask,bench_full_load_end_ns,32773
 channel_partition_strip_mask,bench_full_load_start_ns,22794
 channel_partition_strip_mask,bench_histogram_updates_per_crossing,6
 channel_partition_strip_mask,bench_trigger_strips_per_crossing,96
-channel_partition_strip_mask,cell_area_um2,415668
+channel_partition_strip_mask,cell_area_um2,413522
 channel_partition_strip_mask,core_area_um2,1.09765e+06
 channel_partition_strip_mask,die_area_um2,1.1321e+06
 channel_partition_strip_mask,excepted_endpoints,0
 channel_partition_strip_mask,exceptions,2
-channel_partition_strip_mask,hold_slack_ns,0.079171
+channel_partition_strip_mask,hold_slack_ns,0.057681
 channel_partition_strip_mask,period_ns,8.316
-channel_partition_strip_mask,power_mw,13.8744
-channel_partition_strip_mask,setup_slack_ns,-0.244798
+channel_partition_strip_mask,power_mw,13.8558
+channel_partition_strip_mask,setup_slack_ns,0.095041
 channel_partition_strip_mask,synth_cells,14451
 channel_partition_strip_mask,timed_endpoints,25779
-channel_partition_strip_mask,wire_length_um,1.03098e+06
+channel_partition_strip_mask,wire_length_um,1.01448e+06
 knifefish,bench_full_load_end_ns,32773
 knifefish,bench_full_load_start_ns,22794
 knifefish,bench_histogram_updates_per_crossing,6
@@ -60,8 +60,8 @@ knifefish_strip_mask,exceptions,10
 knifefish_strip_mask,hold_slack_ns,0.053142
 knifefish_strip_mask,max_delays_ns,8
 knifefish_strip_mask,period_ns,8.316
-knifefish_strip_mask,power_mw,71.8726
-knifefish_strip_mask,setup_slack_ns,0.639011
+knifefish_strip_mask,power_mw,71.7984
+knifefish_strip_mask,setup_slack_ns,0.622951
 knifefish_strip_mask,synth_cells,11892
 knifefish_strip_mask,timed_endpoints,18572
 knifefish_strip_mask,wire_length_um,1.52287e+06

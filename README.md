@@ -27,40 +27,32 @@ reference model and testbench, `make strip-mask-partition` applies the patched p
 1.0's routed partition, and `make strip-mask-top` writes release 1.0's top again with the patched partition inside.
 The record is `runs/release_1_1.rst`.
 
-**Release 1.1 is not signed off.** The figures below come from the ECO stages and sign-off runs at commit 19d1403,
-made on 8 threads in the development checkout on a copy of the release 1.0 run's build, so that they start from
-release 1.0's routed databases. `make signoff` from an empty build at the release commit, `signoff run --release` on
-the ECO configurations and `make handoff` of release 1.1's views were not run.
+**Release 1.1 is not signed off**, for one target of the project's own: flat timing finds 0.813 ns of clock skew over
+all sinks of both levels against the specification's 0.8 ns (release 1.0: 0.763 ns). It stands in
+`signoff/pending` after three attempts. Sign-off itself passes: `channel_partition_strip_mask` ended `SIGNOFF PASS`
+with 30 checks and `knifefish_strip_mask` with 31, and `signoff run --release` passed on both (31 and 32 checks), with
+release 1.0 signed off again beside them. Every other check of the project's own passed on release 1.1.
 
-- The partition's ECO ended `SIGNOFF FAIL`, with 28 checks passed. It misses recovery on its reset tree at the slow
-  corner (-0.245 ns, 73 reset pins; release 1.0 had +0.150 ns), setup from `rst_n` to four clock gates' enables
-  (-0.122 ns), and the fanout limit on two buffered sample address nets (11 against 8). Each stands in `signoff/pending`.
-  The 26 new flip-flops must take the main reset, and three ways of joining them to a reset tree that release 1.0
-  left with 0.150 ns missed (`runs/release_1_1.rst`). The fanout miss comes from the ECO planner, which gives the
-  new `MASK` read multiplexer the nets that its synthesis reads without checking their room under the fanout limit,
-  and so puts three more loads on two buffered sample address nets.
-- A fourth way, a reset branch of the new flip-flops' own on one strong buffer, is in the planner at HEAD. Its
-  routed partition meets recovery with +0.23 ns and setup with +0.16 ns on the flow's extraction, and its sign-off
-  ended SIGNOFF FAIL (28 checks passed; electrical, record failed), the fanout miss of the earlier run unchanged; record failed because that checkout's runs/signoff.csv has no row for it, the run being without --record. The top was not run again with it.
-- Flat timing finds 0.832 ns of skew over all sinks of both levels against the specification's 0.8 ns (release 1.0:
-  0.763 ns). The `MASK` flip-flops hang on leaves of the strip configuration trees, whose sinks were already the
-  latest (design review, finding E5), and the latest sink is now a `MASK` flip-flop at 2.966 ns. A leaf with an
-  earlier arrival for them is the next step. It stands in `signoff/pending`.
-- The partition's utilization is 52.20% against the specification's 52%. The outline is frozen, and the 26 new scan
-  flip-flops alone take about 1,430 um2 of the 1,300 um2 that release 1.0 left under 52%, so no ECO of this change
-  can meet it at this outline. It stands in `signoff/pending`.
-- The top, release 1.0's with the patched partition inside: `SIGNOFF OPEN`, with 30 checks passed, its DRC, slack (+0.639 ns setup, +0.053 ns hold) and `[frozen]` comparison among them, and `levels` open, since it needs the partition's sign-off to pass.
-- Every other check passed on the ECO at both levels, among them the `[frozen]` comparison with release 1.0
-  (partition: no start cell moved, one dead gate removed, 227 cells added against a goal of at most 306; top: no
-  change), equivalence and RTL checks against the patched RTL, DRC and LVS at both levels, antennas, IR drop,
-  the strict antenna reading (worst gate 215.2, within 220), the supply current bound and the function checks
-  on the patched bench: the partition's mutants score 28 of 30 and the top's 29 of 30, no mask-logic mutant
-  survives, and coverage is 99.1% of lines and 97.8% of branches. The project's scan shift simulation passes
-  through every chain of both ECO netlists (partition chains 901, 904, 904 and 902), and the four-state reset
-  simulation passes on the patched RTL.
-- CI (`.ci/run`, empty `HOME`) passed on a clean clone of 3a42118 in 33 minutes. The commits after it change only
-  the ECO stage's scripts, the IR drop, supply current and power feed checks' handling of release 1.1's files
-  (each failing case was run again and still fails), and documents.
+- The release run started with `make signoff` from an empty build in a fresh clone of e7d1421 beside the
+  specification's lock, on 8 threads. It rebuilt release 1.0 with the same database checksums as the release 1.0
+  run and signed it off again (29 and 30 checks). Its ECO branch, with e7d1421's ECO scripts, which a development
+  run had meanwhile shown to fail, was stopped; the clone was brought to 0bf8522, which changes only the ECO scripts
+  and `signoff/pending`, and the ECO targets of `make signoff` ran there with release 1.0's sign-off runs of the
+  same clone taken as made. `make signoff` was not run as one command at the release commit.
+- The partition's ECO adds 110 cells (the goal is at most 306): 26 flip-flops, 57 gates, 12 buffers and 15 delay
+  cells. It removes one dead gate, downsizes 169 cells with at least 1.0 ns of setup slack to fit the frozen
+  outline (utilization 51.93% against 52%), and moves no start cell. The top keeps every cell and wire of release
+  1.0. The partition's start database equals release 1.0's by checksum.
+- Partition sign-off: +0.095 ns setup (a recovery check) and +0.058 ns hold; top: +0.623 ns and +0.053 ns; flat
+  timing: +0.112 ns and +0.019 ns. DRC and LVS are clean at both levels. The scan shift simulation passes through
+  every chain of both ECO netlists (partition chains 901, 904, 904 and 902), and the four-state reset simulation
+  passes on the patched RTL.
+- The skew miss: the ECO routes every signal net again with the clock nets' double-spacing rule off, and the new
+  wires beside the held clock wires make the partition's clock about 40 ps later, so its latest flip-flop (an
+  unchanged strip configuration register) arrives at 2.947 ns against 2.898 ns. Routing with the rule on did not
+  converge.
+- CI (`.ci/run`, empty `HOME`) passed on a clean clone of 0bf8522 in 31 minutes. The commits after it change only
+  documents, run records and the figures that the run wrote to `runs/signoff.csv`.
 
 Release 1.0 stays buildable beside it: `make` builds release 1.0's databases from the frozen files as before,
 `make signoff` signs off both releases, and `make handoff HANDOFF_RELEASE=1.0` writes release 1.0's views.
@@ -84,49 +76,58 @@ on a clean clone of e21271d (31 minutes at `CI_JOBS=4`). Run numbers refer to `r
 
 ## Status
 
-Both levels sign off at the outlines of the specification's die-area goals. The figures below come from the
-release 1.0 run, whose layouts are those of runs P3 and T6.
+Release 1.0 signs off at both levels at the outlines of the specification's die-area goals. Release 1.1 signs off
+at both levels by `signoff`, but misses the skew target of the project's flat timing by 13 ps. The table gives
+release 1.1's figures from its release run (`runs/release_1_1.rst`, rows R1.1 of `runs/README.rst`) and release
+1.0's from its own (whose layouts are those of runs P3 and T6).
 
 **Outline and RTL freeze.** The RTL is frozen at commit e9c083f. The partition outline is 1,064 x 1,064 um
 (1,132,096 um2) and the die 2,188 x 2,818 um (6,165,784 um2), the die-area goals of the specification's limits.
 Run T5 (commit d803e30) built the same RTL at 1,070 um and 2,200 x 2,830 um, and `runs/outline_closure.rst` gives
 both runs side by side with what changed between them.
 
-| Target (slow corner, hold also fast) | Specification | Measured | Run |
-|---|---|---|---|
-| Trigger strips per crossing | 96 | 96 | bench `workload`, both levels |
-| Histogram updates per crossing, per partition | 6 | 6 | bench `workload`, both levels |
-| Strip-to-trigger latency | at most 12 cycles plus the programmed delay (3 cycles a crossing of D), equal for all strips | carried hits 12 cycles at D = 0 and 153 at D = 47, staying hits 9 and 150, all 96 strips equal | bench `latency_carry`, release 1.0 |
-| Partition setup and hold, func and shift, 120.24 MHz | slack at least 0 | +0.066 ns setup, +0.049 ns hold | release 1.0, partition sign-off |
-| Top setup and hold, func and shift | slack at least 0 | +0.588 ns setup, +0.053 ns hold | release 1.0, top sign-off |
-| Flat setup and hold, both levels, func and shift | slack at least 0 | +0.065 ns setup, +0.034 ns hold | release 1.0, flat timing on sign-off's extraction |
-| Insertion delay to any flop or SRAM | at most 5.1 ns | 2.898 ns | release 1.0, flat timing |
-| Skew over all sinks of both levels | within 0.8 ns | 0.763 ns (0.590 ns over flip-flops alone) | release 1.0, flat timing |
-| Tap arrivals | within 100 ps | 5 ps slow, 4 ps typical, 3 ps fast | release 1.0, `make target-clock-taps` |
-| Partition die area | at most 1,132,096 um2 | 1,132,096 um2 (1,064 x 1,064 um) | release 1.0, partition sign-off goal |
-| Top die area | at most 6,165,784 um2 | 6,165,784 um2 (2,188 x 2,818 um) | release 1.0, top sign-off goal |
-| Partition utilization | 52% | 51.69% | release 1.0, `make target-utilization` |
-| Channels between partitions | at most 40 um | 40 um | release 1.0, `make target-channels` |
-| Hold buffers | under 8% of cell area | partition 6.77%, top 1.50% | release 1.0, `make target-hold-buffers` |
-| Static IR drop, both levels together | within 3% per rail | 0.248% summed (partition 0.057%, top 0.191%), supply fed at the die edges only | release 1.0, both sign-offs and `make target-ir-drop` |
-| TopMetal2 spacing beside wide lines | 5 um | no place under | release 1.0, `make target-topmetal2` |
-| Ring SRAM read paths at global routing | slack at least 0 | 128 paths, worst +1.250 ns | release 1.0, `make top-read-paths` |
-| Scan enable in shift, both levels (flat, top's 10 ns budget) | slack at least 0 | +15.650 ns setup to a partition clock gate, +0.407 ns hold to a top select pin | release 1.0, flat timing `scan_enable` group |
-| DRC, LVS, antennas | clean | clean at both levels | release 1.0, both sign-offs |
-| Port buffers | a buffer or pad at every port | all 576 strip ports buffered at the die edge | release 1.0, top sign-off |
-| Partition size | 16,000 cells; 330,000 um2 synthesized, 375,000 to 407,000 um2 after tree and repair | 13,350 logic cells, 19,406 placed; 411,606 um2 routed | release 1.0, partition sign-off |
-| Top size | 10,000 cells | 11,036 logic cells, 18,591 placed; 348,682 um2 routed | release 1.0, top sign-off |
-| All levels | about 74,000 cells | 64,436 logic cells | release 1.0, top sign-off |
-| Mutants killed | 85% | top 29 of 30 (96.7%); partition 26 of 30 (86.7%) by its own bench, which binds at a release, 27 of 30 with the extra run | release 1.0, `--release` runs |
-| Line and branch coverage | 90% | top 99.4% and 97.6%, partition 99.0% and 97.8% | release 1.0 |
+| Target (slow corner, hold also fast) | Specification | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Trigger strips per crossing | 96 | 96 | 96 | bench `workload`, both levels |
+| Histogram updates per crossing, per partition | 6 | 6 | 6 | bench `workload`, both levels |
+| Strip-to-trigger latency | at most 12 cycles plus the programmed delay (3 cycles a crossing of D), equal for all strips | the patched bench's `latency_carry` passes the same checks | carried hits 12 cycles at D = 0 and 153 at D = 47, staying hits 9 and 150, all 96 strips equal | bench `latency_carry` |
+| Partition setup and hold, func and shift, 120.24 MHz | slack at least 0 | +0.095 ns setup (a recovery check), +0.058 ns hold | +0.066 ns, +0.049 ns | partition sign-off |
+| Top setup and hold, func and shift | slack at least 0 | +0.623 ns, +0.053 ns | +0.588 ns, +0.053 ns | top sign-off |
+| Flat setup and hold, both levels, func and shift | slack at least 0 | +0.112 ns, +0.019 ns | +0.065 ns, +0.034 ns | flat timing on sign-off's extraction |
+| Insertion delay to any flop or SRAM | at most 5.1 ns | 2.947 ns | 2.898 ns | flat timing |
+| Skew over all sinks of both levels | within 0.8 ns | **0.813 ns, missed** (0.640 ns over flip-flops alone) | 0.763 ns (0.590 ns) | flat timing |
+| Tap arrivals | within 100 ps | 5 ps slow, 4 ps typical, 3 ps fast | the same | `make target-clock-taps` |
+| Partition die area | at most 1,132,096 um2 | 1,132,096 um2 (1,064 x 1,064 um) | the same | partition sign-off goal |
+| Top die area | at most 6,165,784 um2 | 6,165,784 um2 (2,188 x 2,818 um) | the same | top sign-off goal |
+| Partition utilization | 52% | 51.93% | 51.69% | `make target-utilization` |
+| Channels between partitions | at most 40 um | 40 um | 40 um | `make target-channels` |
+| Hold buffers | under 8% of cell area | partition 6.79%, top 1.50% | 6.77%, 1.50% | `make target-hold-buffers` |
+| Static IR drop, both levels together | within 3% per rail | 0.248% summed (partition 0.057%, top 0.191%), supply fed at the die edges only | the same | both sign-offs and `make target-ir-drop` |
+| TopMetal2 spacing beside wide lines | 5 um | no place under | no place under | `make target-topmetal2` |
+| Ring SRAM read paths at global routing | slack at least 0 | the top is release 1.0's | 128 paths, worst +1.250 ns | `make top-read-paths` |
+| Scan enable in shift, both levels (flat, top's 10 ns budget) | slack at least 0 | +15.472 ns setup, +0.422 ns hold | +15.650 ns, +0.407 ns | flat timing `scan_enable` group |
+| DRC, LVS, antennas | clean | clean at both levels | clean at both levels | both sign-offs |
+| Port buffers | a buffer or pad at every port | all 576 strip ports buffered at the die edge | the same | top sign-off |
+| Partition size | 16,000 cells; 330,000 um2 synthesized, 375,000 to 407,000 um2 after tree and repair | 13,543 logic cells, 19,532 placed; 413,522 um2 routed | 13,350, 19,406; 411,606 um2 | partition sign-off |
+| Top size | 10,000 cells | 11,036 logic cells, 18,591 placed; 348,682 um2 routed | the same | top sign-off |
+| All levels | about 74,000 cells | 65,208 logic cells | 64,436 | top sign-off |
+| Mutants killed | 85% | top 29 of 30 (96.7%); partition 27 of 30 (90.0%) at the release bars, 28 of 30 in the normal run | top 29 of 30; partition 26 of 30, 27 of 30 with the extra run | sign-off, `--release` runs |
+| Line and branch coverage | 90% | top 99.4% and 97.6%, partition 99.1% and 97.8% | top 99.4% and 97.6%, partition 99.0% and 97.8% | sign-off |
 
 Open items and known weaknesses:
 
 - The partition's histogram read-clock lead is set at the tree's estimate (at least 0.45 ns) and grows by 0.08 to
   0.19 ns in routing, to 0.642 ns in release 1.0 (P3's layout). The rule has met three builds of one floorplan. A lead much above
   0.7 ns would take the skew over its limit, and one under about 0.53 ns failed the read data to the overflow flag.
-- The skew over all sinks of both levels, 0.763 ns against 0.8 ns in release 1.0, leaves 37 ps. The partition's
-  setup slack at sign-off is +0.066 ns, against +0.153 ns in P2.
+- The skew over all sinks of both levels, 0.763 ns against 0.8 ns in release 1.0, left 37 ps, and release 1.1
+  misses it at 0.813 ns (`signoff/pending`). The partition's setup slack at sign-off is +0.066 ns in release 1.0
+  (+0.153 ns in P2) and +0.095 ns in release 1.1.
+- Release 1.1's ECO routes every signal net of the partition again with the clock nets' double-spacing rule off,
+  because with it on the router reported spacing violations on release 1.0's own layout and did not converge. The
+  new wires beside the held clock wires make the partition's clock about 40 ps later, which is the skew miss.
+- Release 1.1's partition has 169 cells downsized by the ECO to fit the frozen outline's 52%, each with at least
+  1.0 ns of setup slack at the start. The ECO stage's own timing of the strip input registers shows -0.256 ns of
+  hold at the fast corner in both releases, where sign-off passes; the difference was not looked into.
 - The clock nets across the SRAMs and the H-tree trunk are routed group by group in separate sessions, because the
   global router stops with GRT-0229 on them together. Scratch sessions on T6's tree database show that the stop
   needs the trunk's double-width rule and the other nets in one session, at the gap between the ring SRAM columns,
@@ -137,7 +138,7 @@ Open items and known weaknesses:
 - Two mutants at the histogram's prefix nodes stay survivors. Reaching them needs over a million updates of one
   bin, and sign-off forbids a bench from preloading the SRAM inside the design (`runs/bench_history.rst`). At a
   release the partition's extra bench run does not count, so the partition scores 26 of 30 (86.7%) against the
-  85% bar in release 1.0, and one more survivor would fail it.
+  85% bar in release 1.0, and one more survivor would fail it. Release 1.1's patched bench scores 27 of 30 there.
 - Scan capture relies on the tester pulsing `clk` and `hclk` in separate capture cycles, since the shift
   constraints waive hold between the two clocks' registers. In a session without that waiver on the e29beb8
   layout, the bridge's `hclk` to `clk` crossings missed hold by up to 0.623 ns with both clocks on one edge. Capture
@@ -154,7 +155,7 @@ Open items and known weaknesses:
   from the static analysis's average currents, with the LEF's limits not derated for temperature. Signal nets were
   not checked.
 - The stricter antenna reading (`make top-antenna-strict`) finds four gates, the n and p gates of two SRAM inputs,
-  between a ratio of 200 and 220, which the sign-off tool's notes allow for this reading: 214.1 inside a histogram
+  between a ratio of 200 and 220, which the sign-off tool's notes allow for this reading: 214.1 (215.2 in release 1.1) inside a histogram
   SRAM of the partition (so in all four placements), nearest its read clock pin `A_CLK`, and 201.6 inside ring bank
   0, nearest its `A_DIN[16]` pin (pins found by distance, not traced). The flow's router checks each layer alone
   and passes both.
@@ -198,9 +199,9 @@ Make `build` a link to a scratch folder with room for about 20 GB before you sta
 | Command | What it does | Time |
 |---|---|---|
 | `make test` | The test command: reference model and its release 1.1 copy, histogram unit bench, function sign-off (lock, design, bench, coverage, mutants) at both levels of both releases, the partition flow through global placement with its checks, the top placed with its floorplan check and early sign-off, scan checks, the four-state reset simulation, and the current-density check's failure case | about 20 minutes |
-| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks, then release 1.1's ECO stages with their sign-off (`signoff/*_strip_mask.toml`) and the same checks on them: scan, four-state reset, the specification's targets with flat timing on sign-off's extraction, supply feeds, the supply current-density bound and the stricter antenna reading, each with its failure case | 2 hours 33 minutes (e29beb8) and 2 hours 55 minutes (release 1.0, sharing the machine) on 8 threads from an empty build |
+| `make signoff` | Both levels from a clean checkout to GDS, the top's post-route repair (`make top-eco`), then `signoff run` for `channel_partition` and `knifefish` and the project's own checks, then release 1.1's ECO stages with their sign-off (`signoff/*_strip_mask.toml`) and the same checks on them: scan, four-state reset, the specification's targets with flat timing on sign-off's extraction, supply feeds, the supply current-density bound and the stricter antenna reading, each with its failure case | 2 hours 33 minutes (e29beb8) and 2 hours 55 minutes (release 1.0, sharing the machine) on 8 threads from an empty build; in release 1.1's run, 3 hours 25 minutes for release 1.0's part and about 2 hours 10 minutes for the ECO's, partly beside it |
 | `signoff run signoff/NAME.toml --release --out DIR` | The release bars on the last `make signoff`, for each level with an `--out` of its own: nothing may be open, the testbench's extra runs do not count, and the figures must match `runs/signoff.csv` | 18 minutes for the partition on 4 threads, 13 for the top on 8 |
-| `make strip-mask-partition`, `make strip-mask-top` | Release 1.1's ECO stages on release 1.0's routed partition and top, with `make strip-mask-partition-views`, `make strip-mask-partition-clock-check` and `make strip-mask-pictures` (the close-up of the new cells) | about 15 minutes and 3 minutes on 8 threads |
+| `make strip-mask-partition`, `make strip-mask-top` | Release 1.1's ECO stages on release 1.0's routed partition and top, with `make strip-mask-partition-views`, `make strip-mask-partition-clock-check` and `make strip-mask-pictures` (the close-up of the new cells) | about 20 minutes and 3 minutes on 8 threads |
 | `make handoff` | The hand-off views in `build/handoff` from the last `make signoff`, of release 1.1 (`HANDOFF_RELEASE=1.0` writes release 1.0's into `build/handoff_1_0`): both levels' GDS, netlists, SPEF at three corners, stand-alone SDC for each mode and corner, the partition's LEF and Liberty at three corners, and `htree.tcl`, with a manifest naming the commit. It fails on a missing view or one older than its database | a few minutes, after `make signoff` |
 
 Continuous integration runs `.ci/run`, which installs the packages it uses and calls `make test`.
