@@ -141,7 +141,10 @@ runs of the same clone taken as made (``-o``)::
   make strip-mask-pictures
   make handoff
 
-The partition's release run started once the partition had signed off, and the top's once the top had. Both
+The partition's release run started once the partition had signed off, and the top's once the top had.
+``make handoff`` ran after the clone was brought to 3548426, which adds only the run's figures in
+``runs/signoff.csv``, the close-up picture and documents. It wrote 28 views, and its manifest names 3548426 with a
+clean working tree. Both
 levels' ECO start databases are the clone's own release 1.0 files: the partition's ``6_final.odb`` is ``6b59909d``,
 as in the release 1.0 run, and every stage's database checksum of both levels equals that run's, but the top's
 global-route database (``202888d8`` against ``71b030a4``, the two values seen before), whose routed successor

@@ -35,7 +35,8 @@ release 1.0 signed off again beside them. Every other check of the project's own
 
 - The release run started with `make signoff` from an empty build in a fresh clone of e7d1421 beside the
   specification's lock, on 8 threads. It rebuilt release 1.0 with the same database checksums as the release 1.0
-  run and signed it off again (29 and 30 checks). Its ECO branch, with e7d1421's ECO scripts, which a development
+  run, but the top's global-route database, whose routed successor is again the same, and signed it off again (29
+  and 30 checks). Its ECO branch, with e7d1421's ECO scripts, which a development
   run had meanwhile shown to fail, was stopped; the clone was brought to 0bf8522, which changes only the ECO scripts
   and `signoff/pending`, and the ECO targets of `make signoff` ran there with release 1.0's sign-off runs of the
   same clone taken as made. `make signoff` was not run as one command at the release commit.
@@ -51,6 +52,9 @@ release 1.0 signed off again beside them. Every other check of the project's own
   wires beside the held clock wires make the partition's clock about 40 ps later, so its latest flip-flop (an
   unchanged strip configuration register) arrives at 2.947 ns against 2.898 ns. Routing with the rule on did not
   converge.
+- `make handoff` in the release clone wrote release 1.1's 28 views after the clone was brought to 3548426, which
+  adds only the run's figures in `runs/signoff.csv`, its picture and documents; the manifest names 3548426 with a
+  clean tree.
 - CI (`.ci/run`, empty `HOME`) passed on a clean clone of 0bf8522 in 31 minutes. The commits after it change only
   documents, run records and the figures that the run wrote to `runs/signoff.csv`.
 
