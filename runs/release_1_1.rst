@@ -144,12 +144,13 @@ runs of the same clone taken as made (``-o``)::
 The partition's release run started once the partition had signed off, and the top's once the top had.
 ``make handoff`` ran after the clone was brought to 3548426, which adds only the run's figures in
 ``runs/signoff.csv``, the close-up picture and documents. It wrote 28 views, and its manifest names 3548426 with a
-clean working tree. Both
-levels' ECO start databases are the clone's own release 1.0 files: the partition's ``6_final.odb`` is ``6b59909d``,
-as in the release 1.0 run, and every stage's database checksum of both levels equals that run's, but the top's
-global-route database (``202888d8`` against ``71b030a4``, the two values seen before), whose routed successor
-(``54af387d``) is again the same. The synthesis step's intermediate files differ, as they did between earlier runs. Not run:
-``make signoff`` as one command from an empty build at the release commit.
+clean working tree.
+
+Both levels' ECO start databases are the clone's own release 1.0 files. The partition's ``6_final.odb`` is
+``6b59909d``, as in the release 1.0 run, and every stage's database checksum of both levels equals that run's, but
+the top's global-route database (``202888d8`` against ``71b030a4``, the two values seen before), whose routed
+successor (``54af387d``) is again the same. The synthesis step's intermediate files differ, as they did between
+earlier runs. Not run: ``make signoff`` as one command from an empty build at the release commit.
 
 Verdicts
 --------
@@ -163,9 +164,13 @@ Configuration                      Release run                               ``s
 ``knifefish_strip_mask``           SIGNOFF PASS, 31 checks                   SIGNOFF PASS, 32 checks (15 min 19 s)
 =================================  ========================================  ===========================================
 
-At the release bars the patched partition scores 27 of 30 mutants (90%, bar 85%), the two prefix survivors of
-release 1.0 and one more, and 28 of 30 in the normal run. The patched top scores 29 of 30. Coverage of the patched
-partition is 99.1% of lines and 97.8% of branches.
+At the release bars the patched partition scores 27 of 30 mutants (90%, bar 85%), and 28 of 30 in the normal run.
+The draw differs from release 1.0's, since the RTL does. The three survivors at the release bars are a prefix node
+stuck at 1 (``prefix_and_level.sv:13``), the histogram SRAM's read clock inverted (``sram_2p_512x32.sv:22``) and
+``!run`` stuck at 1 in the histogram's bin serving (``histogram_engine.sv:133``); none is in the mask logic. They
+got no better test in this release, and the arguments for release 1.0's survivors in :doc:`bench_history` were not
+worked through for them. The patched top scores 29 of 30. Coverage of the patched partition is 99.1% of lines and
+97.8% of branches.
 
 The project's checks on release 1.1, from ``make signoff-strip-mask-checks``:
 
@@ -284,4 +289,5 @@ What was not checked
   e7d1421 for release 1.0, and the ECO targets at 0bf8522 in the same clone.
 * The kit's extra DRC rules, which sign-off skips above 10,000 cells, as for release 1.0.
 * A fourth attempt at the skew: holding the unchanged signal wires with the clock rules off, which the trials
-  before the legalization fix could not route, was not tried again.
+  before the legalization fix could not route, was not tried again in a signed-off run.
+* Better tests for the patched partition's three mutant survivors.

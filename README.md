@@ -142,7 +142,9 @@ Open items and known weaknesses:
 - Two mutants at the histogram's prefix nodes stay survivors. Reaching them needs over a million updates of one
   bin, and sign-off forbids a bench from preloading the SRAM inside the design (`runs/bench_history.rst`). At a
   release the partition's extra bench run does not count, so the partition scores 26 of 30 (86.7%) against the
-  85% bar in release 1.0, and one more survivor would fail it. Release 1.1's patched bench scores 27 of 30 there.
+  85% bar in release 1.0, and one more survivor would fail it. Release 1.1's patched bench scores 27 of 30 there,
+  on a different draw: a prefix node, the histogram SRAM's read clock inverted and the histogram's `!run` stuck at
+  1 survive, none in the mask logic, and none got a better test or a written argument in this release.
 - Scan capture relies on the tester pulsing `clk` and `hclk` in separate capture cycles, since the shift
   constraints waive hold between the two clocks' registers. In a session without that waiver on the e29beb8
   layout, the bridge's `hclk` to `clk` crossings missed hold by up to 0.623 ns with both clocks on one edge. Capture
