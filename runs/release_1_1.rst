@@ -288,6 +288,9 @@ What was not checked
 * ``make signoff`` as one command from an empty build at the release commit. The run above is that command at
   e7d1421 for release 1.0, and the ECO targets at 0bf8522 in the same clone.
 * The kit's extra DRC rules, which sign-off skips above 10,000 cells, as for release 1.0.
-* A fourth attempt at the skew: holding the unchanged signal wires with the clock rules off, which the trials
-  before the legalization fix could not route, was not tried again in a signed-off run.
+* A fourth way of routing for the skew, holding the unchanged signal wires with the clock rules off, was tried
+  once after the release run, in a scratch session on the release run's global-route database with a copy of the
+  route step that takes the wires off the 726 changed nets only. It did not converge: 234 violations (215 Metal2
+  shorts) were left after the second pass, which had also routed the 102 unchanged nets that they named. That copy
+  of the step is not in the repository.
 * Better tests for the patched partition's three mutant survivors.

@@ -51,7 +51,7 @@ release 1.0 signed off again beside them. Every other check of the project's own
 - The skew miss: the ECO routes every signal net again with the clock nets' double-spacing rule off, and the new
   wires beside the held clock wires make the partition's clock about 40 ps later, so its latest flip-flop (an
   unchanged strip configuration register) arrives at 2.947 ns against 2.898 ns. Routing with the rule on did not
-  converge.
+  converge, and neither did a scratch trial that routed only the changed nets with the other wires held.
 - `make handoff` in the release clone wrote release 1.1's 28 views after the clone was brought to 3548426, which
   adds only the run's figures in `runs/signoff.csv`, its picture and documents; the manifest names 3548426 with a
   clean tree.
