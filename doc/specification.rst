@@ -922,24 +922,34 @@ matched by name, and where synthesis numbered one, by the name of the net
 on its output. A copied gate whose inputs and cell equal those of a gate in
 the database is taken from the database, and so is a net that an unchanged
 register reads. Buffers that serve a changed input alone stay in front of
-it.
+it, and the buffers that synthesis leaves at hierarchy boundaries are left
+out, as release 1.0's flow removes them. A net of the database that would
+pass the fanout limit of 8 gives its new loads to another net of its buffer
+tree.
 
 The 26 new flip-flops are the 24 ``MASK`` bits, the request bit of
-``bus_wdata[15]`` and the read bit of ``MASK``. Each takes the clock and
-scan enable net of a neighbour on its own clock with room under
-the fanout limit of 8, the one nearest its place, so every ``MASK`` bit
-hangs on a leaf of its strip's gated configuration tree. Their reset pins
-share a branch of their own, a strong buffer on the reset tree's upper
-level with a fanout tree below it, because release 1.0's reset tree had
-0.150 ns of recovery slack left and could not take 26 more loads on its
-leaves. Each is stitched
+``bus_wdata[15]`` and the read bit of ``MASK``. Each ``MASK`` bit is placed
+among the flip-flops of its strip's gated configuration tree. Each new
+flip-flop takes the clock and scan enable net of a neighbour on its own
+clock with room under the fanout limit, the one nearest its place, so
+every ``MASK`` bit hangs on a leaf of its strip's gated configuration tree.
+Their reset pins share a branch of their own, a strong buffer on the reset
+tree's upper level with a fanout tree below it, because release 1.0's
+reset tree had 0.150 ns of recovery slack left and could not take 26 more
+loads on its leaves. Each is stitched
 into a chain after a flip-flop of the same clock, and the first two
 flip-flops of chain 1 move to the end of chain 0, where the chains meet at
 the south edge, because chain 0 has no configuration flip-flop of any
 strip. The chains are then 901, 904, 904 and 902 long. New register inputs
-whose hold slack is under 0.1 ns get delay cells. The top keeps every cell
-and wire of release 1.0; only the partition's layout inside its GDS
-changes, since the partition's pins, outline and blockages are unchanged.
+whose hold slack is under 0.1 ns get delay cells, a reset group one at its
+buffer's input. Release 1.0 left the partition 1,300 um2 under its 52%
+utilization, less than the 26 scan flip-flops take, so the ECO downsizes
+cells that have at least 1.0 ns of setup slack and 0.1 ns of hold slack,
+in their places; clock tree cells, hold delay cells, cells under a clock
+wire on Metal2 and the drivers of SRAM pins keep their size. The top
+keeps every cell and wire of release 1.0; only the partition's layout
+inside its GDS changes, since the partition's pins, outline and blockages
+are unchanged.
 
 Verification
 ------------
