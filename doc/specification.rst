@@ -942,8 +942,8 @@ flip-flops of chain 1 move to the end of chain 0, where the chains meet at
 the south edge, because chain 0 has no configuration flip-flop of any
 strip. The chains are then 901, 904, 904 and 902 long. New register inputs
 whose hold slack is under 0.1 ns get delay cells, a reset group one at its
-buffer's input. Release 1.0 left the partition 1,300 um2 under its 52%
-utilization, less than the 26 scan flip-flops take, so the ECO downsizes
+buffer's input. Release 1.0 left the partition 2,498 um2 under its 52%
+utilization, about what the new cells take, so the ECO also downsizes
 cells that have at least 1.0 ns of setup slack and 0.1 ns of hold slack,
 in their places; clock tree cells, hold delay cells, cells under a clock
 wire on Metal2 and the drivers of SRAM pins keep their size. The top

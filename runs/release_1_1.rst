@@ -90,12 +90,15 @@ Each finding below changed the stage.
   net was full for strip 23, and a bug in the search for another leaf gave it the ``scan_en`` port net itself:
   -0.42 ns of hold at the fast corner in the stage's own timing, where ``scan_en`` is a free input. The search
   now takes only leaves of the tree.
-* **Utilization.** Release 1.0 left 52% of the free core short by 1,300 um2, and 26 scan flip-flops alone take
-  1,651 um2. Leaving out the synthesis buffers (399 um2), delaying reset groups once (about 30 fewer delay
-  cells) and downsizing cells with slack to spare close the gap. The first downsizing, with 0.3 ns of margin,
-  left 47 Metal2 shorts between resized cells' pins and the held clock wires, broke the SRAMs' transition limit of
-  0.595 ns on 14 address pins (1.327 ns at ``A_ADDR[0]``) and took a drop counter path from +0.884 ns to
-  -0.064 ns after routing. Cells under clock wires and SRAM drivers now keep their size, and the margin is 1.0 ns.
+* **Utilization.** Release 1.0 left 2,498 um2 under 52% of the free core (411,606 of 414,104 um2). The first
+  routed ECO added 4,062 um2: the 26 scan flip-flops (1,651 um2), 76 delay cells (1,241 um2), the copied gates and
+  the synthesis buffers, and reached 52.20%. An earlier version of this record put the headroom at 1,300 um2 and
+  called the target out of reach, which was wrong. Leaving out the synthesis buffers (399 um2), delaying reset
+  groups once (about 30 fewer delay cells) and downsizing cells with slack to spare close the gap. The first
+  downsizing, with 0.3 ns of margin, left 47 Metal2 shorts between resized cells' pins and the held clock wires,
+  broke the SRAMs' transition limit of 0.595 ns on 14 address pins (1.327 ns at ``A_ADDR[0]``) and took a drop
+  counter path from +0.884 ns to -0.064 ns after routing. Cells under clock wires and SRAM drivers now keep their
+  size, and the margin is 1.0 ns.
 * **Skew.** In the first routed ECO the latest clock sink of the two levels was a ``MASK`` flip-flop, 68 ps later
   than release 1.0's latest, and skew missed at 0.832 ns. With the mask flip-flops among their tree's flip-flops
   the latest sink is a release 1.0 flip-flop again, but it is 61 ps later than in release 1.0: the partition's
