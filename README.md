@@ -55,8 +55,8 @@ release 1.0 signed off again beside them. Every other check of the project's own
 - `make handoff` in the release clone wrote release 1.1's 28 views after the clone was brought to 3548426, which
   adds only the run's figures in `runs/signoff.csv`, its picture and documents; the manifest names 3548426 with a
   clean tree.
-- CI (`.ci/run`, empty `HOME`) passed on a clean clone of 0bf8522 in 31 minutes. The commits after it change only
-  documents, run records and the figures that the run wrote to `runs/signoff.csv`.
+- CI (`.ci/run`, empty `HOME`) passed on clean clones of 0bf8522 (31 minutes) and 0aa2e41 (27 minutes). The
+  commits after 0aa2e41 change only the specification's text and the run record.
 
 Release 1.0 stays buildable beside it: `make` builds release 1.0's databases from the frozen files as before,
 `make signoff` signs off both releases, and `make handoff HANDOFF_RELEASE=1.0` writes release 1.0's views.
