@@ -141,21 +141,17 @@ partition-clean:
 	rm -rf $(PARTITION_BUILD)/results $(PARTITION_BUILD)/logs $(PARTITION_BUILD)/reports $(PARTITION_BUILD)/objects \
 		$(PARTITION_CHECKS)
 
-# Sign-off of both levels and both releases from a clean checkout
+# Sign-off of both levels from a clean checkout
 # Each level is built to GDS and judged by signoff, which records its figures in runs/signoff.csv; then the
-# project's own checks run. Release 1.0 is built first, and the strip mask ECO of release 1.1 starts from its routed
-# databases and sign-off's extraction of them. make -k carries on past a failed step, so that every miss is reported
-# in one run. Two steps run side by side where they can, and sign-off runs take a lock, one at a time, because each
-# rewrites runs/signoff.csv.
+# project's own checks run. make -k carries on past a failed step, so that every miss is reported in one run.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOCK = flock build/.signoff.lock
 
-.PHONY: signoff signoff-partition signoff-top signoff-own-checks signoff-strip-mask-partition signoff-strip-mask-top \
-	signoff-strip-mask-checks
+.PHONY: signoff signoff-partition signoff-top signoff-own-checks
 
 signoff:
 	mkdir -p build
-	$(MAKE) -k -j2 signoff-own-checks signoff-strip-mask-checks
+	$(MAKE) -k signoff-own-checks
 
 signoff-partition: partition-views partition-clock-check
 	$(SIGNOFF_LOCK) signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(PARTITION)
@@ -172,39 +168,6 @@ SIGNOFF_EXTRACTION = FLAT_TOP_SPEF=build/signoff/knifefish/parasitics/%.spef \
 signoff-own-checks: signoff-partition signoff-top
 	$(MAKE) -k scan-check scan-check-fail xcheck xcheck-fail targets targets-fail top-power-sources-check \
 	  top-power-sources-fail supply-em supply-em-fail top-antenna-strict top-antenna-strict-fail $(SIGNOFF_EXTRACTION)
-
-# Release 1.1
-signoff-strip-mask-partition: signoff-partition
-	$(MAKE) strip-mask-partition-views strip-mask-partition-clock-check
-	$(SIGNOFF_LOCK) signoff run signoff/channel_partition_strip_mask.toml -j $(SIGNOFF_JOBS) --record \
-	  --out build/signoff/channel_partition_strip_mask
-
-signoff-strip-mask-top: signoff-top signoff-strip-mask-partition
-	$(MAKE) strip-mask-top
-	$(SIGNOFF_LOCK) signoff run signoff/knifefish_strip_mask.toml -j $(SIGNOFF_JOBS) --record \
-	  --out build/signoff/knifefish_strip_mask
-
-# The same checks on release 1.1's databases, sign-off reports and extraction, each into a folder of its own. Their
-# failing cases test the checks themselves, which the ECO does not change, so they run with release 1.0's.
-STRIP_MASK_CHECKS = SCAN_BUILD=build/scan_strip_mask \
-  SCAN_PARTITION_RESULTS=build/channel_partition_strip_mask/results/ihp-sg13g2/channel_partition/base \
-  SCAN_TOP_DB=build/knifefish_strip_mask/results/6_final.odb \
-  TARGETS_BUILD=$(abspath build/targets_strip_mask) \
-  TARGETS_PARTITION_RESULTS=$(abspath build/channel_partition_strip_mask/results/ihp-sg13g2/channel_partition/base) \
-  TARGETS_TOP_RESULTS=$(abspath build/knifefish_strip_mask/results) \
-  TARGETS_PARTITION_VIEWS=$(abspath build/channel_partition_strip_mask/views) \
-  TARGET_IR_PARTITION_REPORT=build/signoff/channel_partition_strip_mask/report.json \
-  TARGET_IR_TOP_REPORT=build/signoff/knifefish_strip_mask/report.json \
-  FLAT_TOP_SPEF=build/signoff/knifefish_strip_mask/parasitics/%.spef \
-  FLAT_PARTITION_SPEF=build/signoff/channel_partition_strip_mask/parasitics/%.spef \
-  TARGETS_TOP_SPEF=build/signoff/knifefish_strip_mask/parasitics/%.spef \
-  TOP_POWER_CONFIG=signoff/knifefish_strip_mask.toml \
-  SUPPLY_EM_RUN=_strip_mask \
-  ANTENNA_GDS=build/knifefish_strip_mask/results/6_final.gds PHYSICAL_BUILD=$(abspath build/physical_strip_mask)
-
-signoff-strip-mask-checks: signoff-strip-mask-top
-	$(MAKE) -k scan-check strip-mask-xcheck targets top-power-sources-check supply-em top-antenna-strict \
-	  $(STRIP_MASK_CHECKS)
 
 # Layout pictures for runs/, made by scripts/layout_picture.py from each level's GDS
 KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -223,18 +186,15 @@ pictures:
 
 # Tests run on every landing
 CI_JOBS ?= 12
-CI_FUNCTION_JOBS ?= 4
+CI_FUNCTION_JOBS ?= 6
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: test test-model test-histogram test-xcheck test-function test-function-partition test-function-top \
-	test-function-strip-mask-partition test-function-strip-mask-top test-flow
+	test-flow
 
-# The reference model, and its patched copy for release 1.1
-test-model: strip-mask-source
+test-model:
 	python3 tests/test_model.py
 	python3 tests/test_model.py --self-test
-	python3 $(STRIP_MASK_SOURCE)/tests/test_model.py
-	python3 $(STRIP_MASK_SOURCE)/tests/test_model.py --self-test
 
 test-histogram:
 	bash tests/run_histogram_unit.sh
@@ -248,18 +208,9 @@ test-function-top:
 	signoff run signoff/knifefish.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) \
 		--out build/signoff/knifefish.function
 
-test-function-strip-mask-partition: strip-mask-source
-	signoff run signoff/channel_partition_strip_mask.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) \
-		--out build/signoff/channel_partition_strip_mask.function
-
-test-function-strip-mask-top: strip-mask-source
-	signoff run signoff/knifefish_strip_mask.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) \
-		--out build/signoff/knifefish_strip_mask.function
-
-# Function sign-off of both releases at both levels, four runs side by side
-test-function: strip-mask-source
-	$(MAKE) -j4 --output-sync=target test-function-partition test-function-top test-function-strip-mask-partition \
-		test-function-strip-mask-top CI_JOBS=$(CI_FUNCTION_JOBS)
+# Function sign-off of both levels, side by side
+test-function:
+	$(MAKE) -j2 --output-sync=target test-function-partition test-function-top CI_JOBS=$(CI_FUNCTION_JOBS)
 
 test-flow:
 	$(MAKE) ci-partition
@@ -269,7 +220,7 @@ test-flow:
 	$(MAKE) scan-check-top SCAN_PARTITION_STAGE=3_3_place_gp SCAN_TOP_STAGE=3_place
 
 test-xcheck:
-	$(MAKE) xcheck xcheck-fail strip-mask-xcheck
+	$(MAKE) xcheck xcheck-fail
 
 test:
 	$(MAKE) test-model

@@ -11,25 +11,13 @@ HANDOFF_CHECK = $(or $(PYTHON_EXE),python3) scripts/handoff/manifest.py
 
 # Release run
 # The views are taken from the databases and extraction of the last make signoff. Nothing here builds a level, so a
-# view that is missing or older than its database fails the hand-off instead. HANDOFF_RELEASE=1.0 writes release
-# 1.0's views into build/handoff_1_0, and the default, 1.1, the strip mask ECO's into build/handoff.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF = build/handoff_1_0
+# view that is missing or older than its database fails the hand-off instead.
+HANDOFF_RELEASE = 1.2
 TOP_RESULTS = build/knifefish/eco/results
 HANDOFF_PARTITION_RESULTS = build/channel_partition/results/ihp-sg13g2/channel_partition/base
 HANDOFF_PARTITION_VIEWS = build/channel_partition/views
 HANDOFF_SIGNOFF_knifefish = build/signoff/knifefish
 HANDOFF_SIGNOFF_channel_partition = build/signoff/channel_partition
-else ifeq ($(HANDOFF_RELEASE),1.1)
-TOP_RESULTS = build/knifefish_strip_mask/results
-HANDOFF_PARTITION_RESULTS = build/channel_partition_strip_mask/results/ihp-sg13g2/channel_partition/base
-HANDOFF_PARTITION_VIEWS = build/channel_partition_strip_mask/views
-HANDOFF_SIGNOFF_knifefish = build/signoff/knifefish_strip_mask
-HANDOFF_SIGNOFF_channel_partition = build/signoff/channel_partition_strip_mask
-else
-$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
-endif
 HANDOFF_TOP_DB = $(TOP_RESULTS)/6_final.odb
 HANDOFF_PARTITION_DB = $(HANDOFF_PARTITION_RESULTS)/6_final.odb
 

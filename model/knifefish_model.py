@@ -126,14 +126,15 @@ class StripConfig:
     win_start: int = 0
     win_width_m1: int = 31
     delay: int = 0
+    mask: bool = False
 
     @classmethod
     def from_word(cls, word, delay_depth):
         delay = min((word >> 16) & 0x3F, delay_depth - 1)
-        return cls(word & 0x1F, (word >> 5) & 0x1F, (word >> 10) & 0x1F, delay)
+        return cls(word & 0x1F, (word >> 5) & 0x1F, (word >> 10) & 0x1F, delay, bool(word >> 15 & 1))
 
     def word(self):
-        return self.offset | self.win_start << 5 | self.win_width_m1 << 10 | self.delay << 16
+        return self.offset | self.win_start << 5 | self.win_width_m1 << 10 | int(self.mask) << 15 | self.delay << 16
 
 
 @dataclass
@@ -341,12 +342,12 @@ class KnifefishModel:
                 entry.append(self.carry[strip])
             self.carry[strip] = count if carried else None
 
-            # Store in the delay line and read the programmed tap
+            # Store in the delay line and read the programmed tap, which a set MASK reads as no hit
             line = self.line[strip]
             line[count] = entry
             line.pop(count - self.delay_depth, None)
             tapped = line.get(count - config.delay, [])
-            if tapped:
+            if tapped and not config.mask:
                 raw_bits[strip] = 1
                 sources[strip] = tuple(self.strobe_cycles[source] for source in tapped)
 

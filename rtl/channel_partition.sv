@@ -36,6 +36,7 @@ module channel_partition #(
     logic [119:0]            win_width_m1;
     logic [24*DELAY_BITS-1:0] delay;
     logic [1:0]              cut;
+    logic [23:0]             mask;
     logic [4:0]              rate_gate;
     logic                    hist_run;
     logic                    hist_clear;
@@ -49,6 +50,7 @@ module channel_partition #(
     logic [31:0]             hist_dropped1;
     logic [503:0]            rate;
     logic [23:0]             aligned;
+    logic [23:0]             unmasked;
 
     // Chains are stitched by the flow
     assign scan_out = 4'd0;
@@ -86,14 +88,17 @@ module channel_partition #(
         .aligned      (aligned)
     );
 
-    // Launch edge strips from the tap registers
-    assign edge_lo_out = aligned[1:0];
-    assign edge_hi_out = aligned[23:22];
+    // Remove masked strips after the tap registers, for the own cut and the neighbours alike
+    assign unmasked = aligned & ~mask;
+
+    // Launch edge strips through the mask
+    assign edge_lo_out = unmasked[1:0];
+    assign edge_hi_out = unmasked[23:22];
 
     cluster_cut u_cut (
         .clk     (clk),
         .rst_n   (rst_n),
-        .hit     (aligned),
+        .hit     (unmasked),
         .edge_lo (edge_lo_in),
         .edge_hi (edge_hi_in),
         .cut     (cut),
@@ -161,6 +166,7 @@ module channel_partition #(
         .win_width_m1  (win_width_m1),
         .delay         (delay),
         .cut           (cut),
+        .mask          (mask),
         .rate_gate     (rate_gate),
         .hist_run      (hist_run),
         .hist_clear    (hist_clear),

@@ -18,6 +18,7 @@ module partition_registers #(
     output logic [119:0]             win_width_m1,
     output logic [24*DELAY_BITS-1:0] delay,
     output logic [1:0]               cut,
+    output logic [23:0]              mask,
     output logic [4:0]               rate_gate,
     output logic                     hist_run,
     output logic                     hist_clear,
@@ -44,6 +45,7 @@ module partition_registers #(
     logic        request_write;
     logic [9:0]  request_addr;
     logic [20:0] request_wdata;
+    logic        request_mask;
     logic        write_strobe;
     logic        read_strobe;
     logic        strip_page;
@@ -53,21 +55,24 @@ module partition_registers #(
     logic [4:0]  sample_index;
     logic [31:0] sample_data;
     logic [31:0] register_data;
+    logic        register_mask;
     logic        register_valid;
 
-    // Capture the request at the pins. Write data bits 31:22 and 15 are dropped here, because
-    // no register stores them.
+    // Capture the request at the pins. Write data bits 31:22 are dropped here, because no
+    // register stores them.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_valid <= 1'b0;
             request_write <= 1'b0;
             request_addr <= '0;
             request_wdata <= '0;
+            request_mask <= 1'b0;
         end else begin
             request_valid <= bus_valid;
             request_write <= bus_write;
             request_addr <= bus_addr;
             request_wdata <= {bus_wdata[21:16], bus_wdata[14:0]};
+            request_mask <= bus_wdata[15];
         end
     end
 
@@ -83,6 +88,7 @@ module partition_registers #(
         logic [4:0]            strip_win_start;
         logic [4:0]            strip_win_width_m1;
         logic [DELAY_BITS-1:0] strip_delay;
+        logic                  strip_mask;
 
         clock_gate u_config_gate (
             .clk         (clk),
@@ -97,11 +103,13 @@ module partition_registers #(
                 strip_win_start <= STRIP_CFG_RESET[9:5];
                 strip_win_width_m1 <= STRIP_CFG_RESET[14:10];
                 strip_delay <= DELAY_BITS'(STRIP_CFG_RESET[21:16]);
+                strip_mask <= STRIP_CFG_RESET[15];
             end else begin
                 strip_offset <= request_wdata[4:0];
                 strip_win_start <= request_wdata[9:5];
                 strip_win_width_m1 <= request_wdata[14:10];
                 strip_delay <= DELAY_BITS'(request_wdata[20:15] > DELAY_LIMIT ? DELAY_LIMIT : request_wdata[20:15]);
+                strip_mask <= request_mask;
             end
         end
 
@@ -109,6 +117,7 @@ module partition_registers #(
         assign win_start[5*s +: 5] = strip_win_start;
         assign win_width_m1[5*s +: 5] = strip_win_width_m1;
         assign delay[DELAY_BITS*s +: DELAY_BITS] = strip_delay;
+        assign mask[s] = strip_mask;
     end
 
     // Store cut, gate and histogram control
@@ -178,18 +187,22 @@ module partition_registers #(
         end
     end
 
-    // Merge register and bin data in the output register
+    // Merge register and bin data in the output register. MASK has a read register of its own,
+    // so that the read logic of the other fields stays as it was before the mask was added.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             register_valid <= 1'b0;
             register_data <= '0;
+            register_mask <= 1'b0;
             bus_rvalid <= 1'b0;
             bus_rdata <= '0;
         end else begin
             register_valid <= sample_valid;
             register_data <= sample_valid ? sample_data : '0;
+            register_mask <= sample_valid && sample_page == PART_STRIP_CFG[9:5] && sample_index < 5'(STRIPS)
+                && mask[sample_index];
             bus_rvalid <= register_valid;
-            bus_rdata <= register_data | bin_data0 | bin_data1;
+            bus_rdata <= register_data | bin_data0 | bin_data1 | {16'd0, register_mask, 15'd0};
         end
     end
 

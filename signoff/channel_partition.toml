@@ -16,9 +16,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # Unread inputs
 [[allow]]
 what = "unread_input"
-names = ["bus_wdata[15]", "bus_wdata[22]", "bus_wdata[23]", "bus_wdata[24]", "bus_wdata[25]", "bus_wdata[26]",
+names = ["bus_wdata[22]", "bus_wdata[23]", "bus_wdata[24]", "bus_wdata[25]", "bus_wdata[26]",
          "bus_wdata[27]", "bus_wdata[28]", "bus_wdata[29]", "bus_wdata[30]", "bus_wdata[31]"]
-reason = "The bus is 32 bits wide, and no partition register has a field there: STRIP_CFG ends at bit 21 and leaves bit 15 free"
+reason = "The bus is 32 bits wide, and no partition register has a field there: STRIP_CFG ends at bit 21"
 
 [[allow]]
 what = "unread_input"

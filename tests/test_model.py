@@ -399,6 +399,74 @@ def rate_gate_change_keeps_alignment():
     return model.read_partition(0, PART_RATE), (OKAY, 8)
 
 
+# Check the strip mask
+@case
+def mask_removes_hits_in_the_delay_line():
+    model = KnifefishModel()
+    model.set_strip(7, delay=4)
+    hits = {index: {7: 3} for index in range(40)}
+    frames = run(model, 21, hits=hits)
+    model.set_strip(7, mask=True)
+    frames += run(model, 10, hits={index - 21: flags for index, flags in hits.items() if index >= 21},
+                  first_cycle=3 * 21)
+    return [frame.bits[7] for frame in frames[16:26]], [1, 1, 1, 1, 1, 0, 0, 0, 0, 0]
+
+
+@case
+def mask_clear_delivers_hits_made_while_masked():
+    model = KnifefishModel()
+    model.set_strip(7, delay=4, mask=True)
+    frames = run(model, 31, hits={27: {7: 3}, 29: {7: 3}})
+    model.set_strip(7, mask=False)
+    frames += run(model, 6, first_cycle=3 * 31)
+    return [frame.bits[7] for frame in frames[29:37]], [0, 0, 1, 0, 1, 0, 0, 0]
+
+
+@case
+def mask_removes_a_carried_hit():
+    model = KnifefishModel()
+    model.set_strip(7, offset=20, delay=4)
+    frames = run(model, 21, hits={16: {7: 15}})
+    model.set_strip(7, mask=True)
+    frames += run(model, 4, first_cycle=3 * 21)
+    return [frame.bits[7] for frame in frames[19:25]], [0, 0, 0, 0, 0, 0]
+
+
+@case
+def masked_strip_ends_a_cluster_across_partitions():
+    model = KnifefishModel()
+    model.write_broadcast(PART_CUT, 2)
+    model.set_strip(23, mask=True)
+    frames = run(model, 2, hits={1: {22: 0, 23: 0, 24: 0}})
+    return strips_set(frames[1]), [22, 24]
+
+
+@case
+def masked_strip_keeps_counting():
+    model = KnifefishModel()
+    model.set_strip(30, mask=True)
+    model.write_top(TOP_HIST_CTRL, 1)
+    frames = run(model, 8, hits={index: {30: 9} for index in range(8)})
+    model.finish()
+    return (sum(frame.bits[30] for frame in frames), model.bins(30)[9]), (0, 8)
+
+
+@case
+def mask_reads_back_in_bit_15():
+    model = KnifefishModel()
+    model.write_partition(1, 0x307, 0xFFFFFFFF)
+    return model.read_partition(1, 0x307), (OKAY, 0x001FFFFF)
+
+
+@case
+def main_reset_clears_mask():
+    model = KnifefishModel()
+    model.write_broadcast(0x305, 0x8000 | 0x7C00)
+    masked = [model.strips[strip].mask for strip in (5, 29, 53, 77)]
+    model.reset()
+    return (masked, model.strips[5].mask), ([True] * 4, False)
+
+
 def run_case(function, expected_override=None):
     name = function.__name__
     try:
