@@ -151,7 +151,7 @@ SIGNOFF_LOCK = flock build/.signoff.lock
 
 signoff:
 	mkdir -p build
-	$(MAKE) -k signoff-own-checks
+	$(MAKE) -k -j2 signoff-own-checks
 
 signoff-partition: partition-views partition-clock-check
 	$(SIGNOFF_LOCK) signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(PARTITION)
@@ -189,8 +189,8 @@ CI_JOBS ?= 12
 CI_FUNCTION_JOBS ?= 6
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-histogram test-xcheck test-function test-function-partition test-function-top \
-	test-flow
+.PHONY: test test-model test-histogram test-sram-inputs test-xcheck test-function test-function-partition \
+	test-function-top test-flow
 
 test-model:
 	python3 tests/test_model.py
@@ -199,6 +199,11 @@ test-model:
 test-histogram:
 	bash tests/run_histogram_unit.sh
 	bash tests/run_histogram_unit.sh --self-test
+
+# The top-level testbench across main resets, with a watch on every histogram SRAM input
+test-sram-inputs:
+	bash tests/run_sram_inputs.sh
+	bash tests/run_sram_inputs.sh --self-test
 
 test-function-partition:
 	signoff run signoff/channel_partition.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) \
@@ -225,6 +230,7 @@ test-xcheck:
 test:
 	$(MAKE) test-model
 	$(MAKE) test-histogram
+	$(MAKE) test-sram-inputs
 	$(MAKE) test-xcheck
 	$(MAKE) test-function
 	$(MAKE) test-flow
