@@ -4,6 +4,7 @@
     "rtl/knifefish_pkg.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
     "rtl/channel_aligner.sv",
     "rtl/cluster_cut.sv",
     "rtl/prefix_and_level.sv",
@@ -29,7 +30,6 @@
     "top": "knifefish_tb",
     "files": [
       "rtl/sram_1p_512x32.sv",
-      "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
       "rtl/ahb_slave.sv",
       "rtl/ahb_bridge.sv",

@@ -21,9 +21,9 @@ SCAN_TOP_DB = $(if $(filter 6_final,$(SCAN_TOP_STAGE)),build/knifefish/eco/resul
 
 scan-check: scan-check-partition scan-check-top
 
-# The partition has no synchronizer
+# The partition has one synchronizer first stage, in its SRAM reset synchronizer
 scan-check-partition:
-	$(SCAN_CHECK) --db $(SCAN_PARTITION_DB) --out $(SCAN_BUILD)/channel_partition --sync-stages 0
+	$(SCAN_CHECK) --db $(SCAN_PARTITION_DB) --out $(SCAN_BUILD)/channel_partition --sync-stages 1
 
 # The top has five synchronizer first stages: the two reset synchronizers, and the request, acknowledge and
 # main-reset synchronizers of the AHB bridge. Chains 0 to 17 shift on clk and chain 18 on hclk.
@@ -37,12 +37,12 @@ scan-check-top: scan-check-partition
 # synchronizer's first stage
 scan-check-fail:
 	@mkdir -p $(SCAN_BUILD)/cases
-	$(SCAN_CHECK) --db $(SCAN_PARTITION_DB) --out $(SCAN_BUILD)/cases/crossed_chains --sync-stages 0 \
+	$(SCAN_CHECK) --db $(SCAN_PARTITION_DB) --out $(SCAN_BUILD)/cases/crossed_chains --sync-stages 1 \
 	  --only scan_shift --netlist-edit tests/cases/scan_crossed_chains.tcl \
 	  > $(SCAN_BUILD)/cases/crossed_chains.log 2>&1; \
 	  status=$$?; cat $(SCAN_BUILD)/cases/crossed_chains.log; test $$status -eq 1 && \
 	  grep -q "^CHECK FAIL scan_shift: scan_out.0. delivers the pattern of chain 1" $(SCAN_BUILD)/cases/crossed_chains.log
-	$(SCAN_CHECK) --db $(SCAN_PARTITION_DB) --out $(SCAN_BUILD)/cases/second_clock --sync-stages 0 \
+	$(SCAN_CHECK) --db $(SCAN_PARTITION_DB) --out $(SCAN_BUILD)/cases/second_clock --sync-stages 1 \
 	  --only scan_clocks,scan_ends --db-edit tests/cases/scan_second_clock.tcl \
 	  > $(SCAN_BUILD)/cases/second_clock.log 2>&1; \
 	  status=$$?; cat $(SCAN_BUILD)/cases/second_clock.log; test $$status -eq 1 && \

@@ -51,25 +51,28 @@ module channel_partition #(
     logic [503:0]            rate;
     logic [23:0]             aligned;
     logic [23:0]             unmasked;
+    logic                    sram_rst_n;
 
     // Chains are stitched by the flow
     assign scan_out = 4'd0;
 
-    // Capture strips at the pins, then a second stage
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            hit_capture <= '0;
-            phase_capture <= '0;
-            hit_stage <= '0;
-            phase_stage <= '0;
-            crossing <= 1'b0;
-        end else begin
-            hit_capture <= strip_hit;
-            phase_capture <= strip_phase;
-            hit_stage <= hit_capture;
-            phase_stage <= phase_capture;
-            crossing <= bx_crossing;
-        end
+    // Reset the SRAM drivers on a clock edge
+    // The main reset asserts at any moment. The registers whose outputs reach a histogram SRAM pin take it
+    // through this synchronizer instead, so that no macro input moves between clock edges.
+    sync_2ff u_sram_reset_sync (
+        .clk (clk),
+        .d   (rst_n),
+        .q   (sram_rst_n)
+    );
+
+    // Capture strips at the pins, then a second stage. These registers have no reset, because the
+    // histogram engines sample them under the SRAM reset.
+    always_ff @(posedge clk) begin
+        hit_capture <= strip_hit;
+        phase_capture <= strip_phase;
+        hit_stage <= hit_capture;
+        phase_stage <= phase_capture;
+        crossing <= bx_crossing;
     end
 
     channel_aligner #(
@@ -106,37 +109,39 @@ module channel_partition #(
     );
 
     histogram_engine u_histogram0 (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .scan_en  (scan_en),
-        .crossing (crossing),
-        .hit      (hit_stage[11:0]),
-        .phase    (phase_stage[59:0]),
-        .run      (hist_run),
-        .clear    (hist_clear),
-        .bin_read (bin_read[0]),
-        .bin_addr (bin_addr),
-        .bin_data (bin_data0),
-        .clearing (hist_clearing[0]),
-        .overflow (hist_overflow[0]),
-        .dropped  (hist_dropped0)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .sram_rst_n (sram_rst_n),
+        .scan_en    (scan_en),
+        .crossing   (crossing),
+        .hit        (hit_stage[11:0]),
+        .phase      (phase_stage[59:0]),
+        .run        (hist_run),
+        .clear      (hist_clear),
+        .bin_read   (bin_read[0]),
+        .bin_addr   (bin_addr),
+        .bin_data   (bin_data0),
+        .clearing   (hist_clearing[0]),
+        .overflow   (hist_overflow[0]),
+        .dropped    (hist_dropped0)
     );
 
     histogram_engine u_histogram1 (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .scan_en  (scan_en),
-        .crossing (crossing),
-        .hit      (hit_stage[23:12]),
-        .phase    (phase_stage[119:60]),
-        .run      (hist_run),
-        .clear    (hist_clear),
-        .bin_read (bin_read[1]),
-        .bin_addr (bin_addr),
-        .bin_data (bin_data1),
-        .clearing (hist_clearing[1]),
-        .overflow (hist_overflow[1]),
-        .dropped  (hist_dropped1)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .sram_rst_n (sram_rst_n),
+        .scan_en    (scan_en),
+        .crossing   (crossing),
+        .hit        (hit_stage[23:12]),
+        .phase      (phase_stage[119:60]),
+        .run        (hist_run),
+        .clear      (hist_clear),
+        .bin_read   (bin_read[1]),
+        .bin_addr   (bin_addr),
+        .bin_data   (bin_data1),
+        .clearing   (hist_clearing[1]),
+        .overflow   (hist_overflow[1]),
+        .dropped    (hist_dropped1)
     );
 
     rate_counters u_rate (
@@ -154,6 +159,7 @@ module channel_partition #(
     ) u_registers (
         .clk           (clk),
         .rst_n         (rst_n),
+        .sram_rst_n    (sram_rst_n),
         .scan_en       (scan_en),
         .bus_valid     (bus_valid),
         .bus_write     (bus_write),

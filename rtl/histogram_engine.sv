@@ -3,6 +3,7 @@
 module histogram_engine (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        sram_rst_n,
     input  logic        scan_en,
     input  logic        crossing,
     input  logic [11:0] hit,
@@ -51,21 +52,16 @@ module histogram_engine (
 
     assign active = run && !overflow && !clearing;
 
-    // Hold phases for the crossing. The gate also opens during reset, so that a simulation
-    // whose reset never falls still clears the gated flops.
+    // Hold phases for the crossing
     clock_gate u_phase_gate (
         .clk         (clk),
-        .enable      (crossing || !rst_n),
+        .enable      (crossing),
         .test_enable (scan_en),
         .gated_clk   (phase_clk)
     );
 
-    always_ff @(posedge phase_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pending_phase <= '0;
-        end else begin
-            pending_phase <= phase;
-        end
+    always_ff @(posedge phase_clk) begin
+        pending_phase <= phase;
     end
 
     // Pick next pending strip after the last served
@@ -102,12 +98,13 @@ module histogram_engine (
 
     assign dropped_sum = {1'b0, dropped} + 33'(drop_count);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Serve pending hits. Every register whose output reaches an SRAM pin takes the SRAM reset, which asserts
+    // on a clock edge, or has no reset, because the macros allow no input change inside their setup and hold
+    // windows.
+    always_ff @(posedge clk) begin
+        if (!sram_rst_n) begin
             pending <= '0;
             last_served <= 4'(STRIPS - 1);
-            drop_count <= '0;
-            dropped <= '0;
         end else begin
             if (!active) begin
                 pending <= '0;
@@ -120,8 +117,15 @@ module histogram_engine (
             if (issue) begin
                 last_served <= grant;
             end
+        end
+    end
 
-            // Add the drops one cycle later, so that the count and the 32-bit sum take a cycle each
+    // Add the drops one cycle later, so that the count and the 32-bit sum take a cycle each
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_count <= '0;
+            dropped <= '0;
+        end else begin
             drop_count <= crossing && issue ? pending_count - 4'd1 : 4'd0;
             dropped <= dropped_sum[32] ? '1 : dropped_sum[31:0];
         end
@@ -136,24 +140,30 @@ module histogram_engine (
 
     // Track the write stage and the clear sweep. A clear takes port B at once and drops an
     // update still in flight, whose word the sweep zeroes anyway.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk) begin
+        if (!sram_rst_n) begin
             clearing <= 1'b0;
             write_valid <= 1'b0;
-            write_bypass <= 1'b0;
-            write_addr <= '0;
         end else if (clear && !clearing) begin
             clearing <= 1'b1;
             write_valid <= 1'b1;
-            write_bypass <= 1'b1;
-            write_addr <= '0;
         end else if (clearing) begin
             clearing <= write_addr != LAST_WORD;
             write_valid <= write_addr != LAST_WORD;
+        end else begin
+            write_valid <= issue;
+        end
+    end
+
+    // Leave the write address and bypass select without reset, since they only count while the write is valid
+    always_ff @(posedge clk) begin
+        if (clear && !clearing) begin
+            write_bypass <= 1'b1;
+            write_addr <= '0;
+        end else if (clearing) begin
             write_bypass <= 1'b1;
             write_addr <= write_addr + 9'd1;
         end else begin
-            write_valid <= issue;
             write_bypass <= same_word;
             write_addr <= serve_addr;
         end
@@ -163,12 +173,8 @@ module histogram_engine (
     assign old_count_next = old_count + 32'd1;
     assign bypass_count = (old_count + 32'd2) & {32{!clearing}};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            old_count <= '0;
-        end else begin
-            old_count <= write_bypass ? old_count_next : read_data;
-        end
+    always_ff @(posedge clk) begin
+        old_count <= write_bypass ? old_count_next : read_data;
     end
 
     // Increment the read count through a Kogge-Stone prefix AND, with the bypass mux last in front
@@ -192,8 +198,8 @@ module histogram_engine (
     // Stop the half on a count with bit 31 set
     assign overflow_set = write_valid && !clearing && (write_bypass ? old_count_next[31] : read_data[31]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk) begin
+        if (!sram_rst_n) begin
             overflow <= 1'b0;
         end else if (clear && !clearing) begin
             overflow <= 1'b0;

@@ -6,6 +6,7 @@ module partition_registers #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     sram_rst_n,
     input  logic                     scan_en,
     input  logic                     bus_valid,
     input  logic                     bus_write,
@@ -59,21 +60,20 @@ module partition_registers #(
     logic        register_valid;
 
     // Capture the request at the pins. Write data bits 31:22 are dropped here, because no
-    // register stores them.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // register stores them. The valid and write flags take the SRAM reset, which asserts on a
+    // clock edge, and the address and data have no reset, because they reach the histogram
+    // SRAMs and their registers.
+    always_ff @(posedge clk) begin
+        if (!sram_rst_n) begin
             request_valid <= 1'b0;
             request_write <= 1'b0;
-            request_addr <= '0;
-            request_wdata <= '0;
-            request_mask <= 1'b0;
         end else begin
             request_valid <= bus_valid;
             request_write <= bus_write;
-            request_addr <= bus_addr;
-            request_wdata <= {bus_wdata[21:16], bus_wdata[14:0]};
-            request_mask <= bus_wdata[15];
         end
+        request_addr <= bus_addr;
+        request_wdata <= {bus_wdata[21:16], bus_wdata[14:0]};
+        request_mask <= bus_wdata[15];
     end
 
     assign write_strobe = request_valid && request_write;
@@ -120,12 +120,11 @@ module partition_registers #(
         assign mask[s] = strip_mask;
     end
 
-    // Store cut, gate and histogram control
+    // Store cut and gate
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cut <= '0;
             rate_gate <= 5'd10;
-            hist_run <= 1'b0;
         end else if (write_strobe) begin
             if (request_addr == PART_CUT) begin
                 cut <= request_wdata[1:0];
@@ -134,10 +133,15 @@ module partition_registers #(
             if (request_addr == PART_RATE_GATE) begin
                 rate_gate <= request_wdata[4:0] > RATE_GATE_LIMIT ? RATE_GATE_LIMIT : request_wdata[4:0];
             end
+        end
+    end
 
-            if (request_addr == PART_HIST_CTRL) begin
-                hist_run <= request_wdata[0];
-            end
+    // Store RUN under the SRAM reset, since it selects the histogram SRAMs' read address
+    always_ff @(posedge clk) begin
+        if (!sram_rst_n) begin
+            hist_run <= 1'b0;
+        end else if (write_strobe && request_addr == PART_HIST_CTRL) begin
+            hist_run <= request_wdata[0];
         end
     end
 

@@ -153,24 +153,25 @@ module register_bus (
         // Drop a CLEAR to a partition that the top still counts as clearing, so that the top count never ends first.
         assign issue_wdata = {access_wdata[31:2], hist_ctrl_write ? clear_start : access_wdata[1], access_wdata[0]};
 
-        // Drive the partition bus from registers
+        // Drive the partition bus from registers. Only the valid flag is reset, so that a main reset
+        // never changes a request's write flag, address or data between clock edges: the partition
+        // samples them into registers that reach its histogram SRAMs.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 bus_valid[p] <= 1'b0;
-                bus_write[p] <= 1'b0;
-                bus_addr[p]  <= 10'd0;
-                bus_wdata[p] <= 32'd0;
-            end else if (ahb_issue) begin
-                bus_valid[p] <= 1'b1;
+            end else begin
+                bus_valid[p] <= ahb_issue || cal_issue;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (ahb_issue) begin
                 bus_write[p] <= access_write;
                 bus_addr[p]  <= issue_addr;
                 bus_wdata[p] <= issue_wdata;
             end else if (cal_issue) begin
-                bus_valid[p] <= 1'b1;
                 bus_write[p] <= 1'b0;
                 bus_addr[p]  <= cal_request_addr;
-            end else begin
-                bus_valid[p] <= 1'b0;
             end
         end
 

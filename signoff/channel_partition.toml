@@ -28,7 +28,7 @@ reason = "The partition has no reset bypass or clock mux of its own, since the t
 # Runs beyond the bench's twelve: a main reset early and late within each cycle of a histogram update
 [[extra_bench]]
 top = "knifefish_tb"
-files = ["rtl/sram_1p_512x32.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/ahb_slave.sv", "rtl/ahb_bridge.sv",
+files = ["rtl/sram_1p_512x32.sv", "rtl/reset_sync.sv", "rtl/ahb_slave.sv", "rtl/ahb_bridge.sv",
          "rtl/register_bus.sv", "rtl/calibration_engine.sv", "rtl/trigger_output.sv", "rtl/l1_ring.sv",
          "rtl/daq_readout.sv", "rtl/knifefish.sv", "tb/knifefish_tb.sv"]
 plusargs = ["+test=reset_within_cycle"]

@@ -19,21 +19,23 @@ module histogram_engine_tb;
     logic overflow;
     logic [31:0] dropped;
 
+    // The bench changes rst_n at falling edges only, so it serves as the SRAM reset too
     histogram_engine dut (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .scan_en  (1'b0),
-        .crossing (crossing),
-        .hit      (hit),
-        .phase    (phase),
-        .run      (run),
-        .clear    (clear),
-        .bin_read (bin_read),
-        .bin_addr (bin_addr),
-        .bin_data (bin_data),
-        .clearing (clearing),
-        .overflow (overflow),
-        .dropped  (dropped)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .sram_rst_n (rst_n),
+        .scan_en    (1'b0),
+        .crossing   (crossing),
+        .hit        (hit),
+        .phase      (phase),
+        .run        (run),
+        .clear      (clear),
+        .bin_read   (bin_read),
+        .bin_addr   (bin_addr),
+        .bin_data   (bin_data),
+        .clearing   (clearing),
+        .overflow   (overflow),
+        .dropped    (dropped)
     );
 
     initial begin

@@ -67,6 +67,9 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/detail_place.tcl
+# About 280 flip-flops without an asynchronous reset tie RESET_B high, a tie cell each (7.3 um2) from the floorplan.
+# Ties within this distance share a cell.
+export TIE_SHARE_DISTANCE_UM = 30
 # Repair slew and capacitance with wide margins, here and at global routing. Against the extracted layout, the
 # global-route estimate read the slew at SRAM inputs 40 to 60% low and missed the SRAMs' 0.6 ns input limit.
 export SLEW_MARGIN = 45
