@@ -196,7 +196,10 @@ Release 1.1
 The strip mask of release 1.1 was reviewed twice before its RTL was
 written. The plan of the change gave E1 to E5, and a review of the
 specification text, which worked concrete cases through it cycle by cycle,
-gave M1 to M8.
+gave M1 to M8. Release 1.1 was an ECO on release 1.0's layout, and the
+fixes and checks that name the ECO held for it. Release 1.2 builds the mask
+from the RTL in a new run, where sign-off's ``clocks`` and ``slack`` and
+flat timing cover M4, and ``make scan-check`` covers M3.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +334,71 @@ gave M1 to M8.
      - The patch changes the bench's register model and frame model, and the
        reference model, with a rule for the first masked frame.
      - Patched bench runs and ``tests/test_model.py`` of the patched copy
+
+Release 1.2
+-----------
+
+A report against release 1.1 gave S1. A review of its fix, which traced
+every histogram SRAM input back to registers and worked resets through the
+engine cycle by cycle, gave S2 and S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 33 8 32 20
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A main reset moves histogram SRAM inputs between clock edges
+     - An engine writes word 177 in cycle *k* (or clears), and ``rst_n``
+       falls within about 1 ns of the edge that ends cycle *k*. It clears
+       ``write_valid``, ``write_addr``, ``write_bypass`` and ``old_count``
+       at once, so ``B_MEN``, ``B_WEN``, ``B_ADDR`` and ``B_DIN`` move inside
+       the macro's setup and hold window (slow corner: hold up to 1.03 ns
+       on ``B_DIN``) and a word whose address mixes 177 and 0 can take a
+       wrong count. Port A is driven the same way. The macro model checks no
+       timing, so no simulation showed it.
+     - serious
+     - Each partition passes the main reset through a 2-stage synchronizer
+       to the registers that drive histogram SRAM pins, as a synchronous
+       reset, and the data registers among them have no reset. The ring's
+       single-port SRAMs stay as they are, and the specification gives why
+       no event reads a ring word that a reset disturbed.
+     - ``make test-sram-inputs``: runs ``reset_within_cycle`` and ``resets``
+       with a watch on every histogram SRAM input, which fails on release
+       1.1's RTL and on a copy with the write stage on the asynchronous
+       reset; sign-off's ``slack`` on the synchronized reset
+   * - S2
+     - Registers that the synchronized ones sample still clear at once
+     - A CLEAR request sits in the partition's request registers when
+       ``rst_n`` falls just before an edge. The data register clears at
+       once, so with path skew ``clearing`` takes the clear while
+       ``write_addr`` does not, and port B writes a count into word 0 of
+       strip 0. In the same way, ``crossing`` and the strip stage registers
+       clearing before an E1 edge count a hit in another phase's bin.
+     - medium
+     - The strip capture, stage and crossing registers, the request's
+       address and data, and the top's partition bus write flag, address and
+       data have no reset, so only single valid flags cross from the
+       asynchronous reset.
+     - The register list in the specification's Resets section. A
+       zero-delay simulation cannot show the skew, so no run covers it
+   * - S3
+     - The ring's SRAM inputs move at a reset too
+     - The main reset clears ``write_slot`` and the readout's trigger state
+       at once, so ``A_MEN``, ``A_WEN`` and ``A_ADDR`` of the ring macros can
+       move inside a window, and any ring word, not only the one addressed,
+       can be disturbed.
+     - low
+     - None in the RTL. After a reset every slot counts as not written until
+       the ring writes it again, so no event carries a disturbed word as a
+       written frame, and the specification says so.
+     - Runs ``l1_latency`` (triggers right after reset, not-written flag)
+       and ``reset_mid_event``
 
 Two later cases did not hold. One held that the trigger outputs miss their
 4.2 ns budget with their registers at the mean clock arrival, and the other

@@ -214,7 +214,10 @@ Resets
        synchronizer on ``clk``. Timed as a 4.5 ns input
      - Every ``clk``-domain register: the partitions, the top registers, the
        crossing number, the ring fill state, the event FIFO, the DAQ output
-       and the calibration state and results. SRAM contents are kept
+       and the calibration state and results. Histogram bins are kept,
+       except that a histogram clear stops where it is and an update in
+       flight may or may not be written (Knifefish-LBS interface, Resets).
+       ``clk`` must run during the reset
    * - ``hresetn``
      - 8 ``hclk`` cycles (160 ns)
      - Active low, synchronous to ``hclk``. Timed as an 8 ns input
@@ -307,14 +310,13 @@ and none ends on the first stage of a synchronizer.
 =============================  =========  ============================  =======================
 ``scan_in``, ``scan_out`` bit  Clock      Flip-flops                    Release run
 =============================  =========  ============================  =======================
-4\ *p* to 4\ *p*\ +3           ``clk``    Partition *p*, four chains    897, 897, 897 and 894
-                                                                        (1.1: 901, 904, 904, 902)
+4\ *p* to 4\ *p*\ +3           ``clk``    Partition *p*, four chains    904, 904, 904 and 901
 16 and 17                      ``clk``    Top logic                     1,358 and 1,357
 18                             ``hclk``   Every ``hclk`` flip-flop      108
 =============================  =========  ============================  =======================
 
-The release run has 3,585 flip-flops in each partition and 2,823 in the
-top, 17,163 in all. Shift runs at 25 MHz (40 ns) on both clocks, so the longest chain
+The release run has 3,613 flip-flops in each partition and 2,823 in the
+top, 17,275 in all. Shift runs at 25 MHz (40 ns) on both clocks, so the longest chain
 takes 1,358 x 40 ns = 54.3 us to load.
 
 To test the block:
@@ -383,8 +385,11 @@ The macros are instantiated in the wrappers ``rtl/sram_2p_512x32.sv`` and
 The arrays therefore have no BIST access, and scan does not reach them.
 You can test them only through their function: the histogram bins are
 written by the engines, cleared, and read over the AHB, and the ring words
-come out in DAQ events. Their contents are not defined after power-up and
-are kept through both resets.
+come out in DAQ events. Their contents are not defined after power-up. The
+histogram bins are kept through both resets, apart from a histogram clear or
+update that a main reset meets. A main reset can leave any ring word
+undefined, but no event reads one as a written frame before the ring has
+written it again.
 
 Partition budgets
 -----------------

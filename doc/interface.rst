@@ -126,9 +126,18 @@ however many triggers were dropped before it.
 
 Each event is 10 words on ``daq_data``. A word is transferred at an edge
 where ``daq_valid`` and ``daq_ready`` are both high. While ``daq_valid`` is
-high and ``daq_ready`` is low, the word and ``daq_last`` hold. Events go out
-in the order of their triggers, and ``daq_valid`` may be low between two
-words. The first event after a main reset has event number 0.
+high and ``daq_ready`` is low, the word and ``daq_last`` hold, and
+``daq_valid`` stays high until the word is transferred or a main reset
+clears it. Events go out in the order of their triggers. The first event
+after a main reset has event number 0.
+
+Word 0 of the event of a trigger whose strobe is in cycle S is offered in
+cycle S+6 when a strobe was also accepted in cycle S-6, as with a strobe
+every third cycle, and in cycle S+5 otherwise, so never later than S+6 for
+any strobe spacing. If the previous event's word 9 is still on
+``daq_data`` in that cycle, word 0 is offered instead in the cycle after the
+edge that transfers word 9. While ``daq_ready`` is high, the words of an
+event and the events already queued follow each other without a gap.
 
 =====  ===========================================================
 Word   Content
@@ -149,9 +158,15 @@ AHB-Lite slave
 The slave serves word transfers (``hsize`` = 2, ``haddr[1:0]`` = 0). Any
 other size or alignment gets an ERROR response. IDLE and BUSY transfers get
 a zero-wait OKAY response. ``hburst``, ``hprot`` and ``hmastlock`` are not
-used. Each transfer inserts wait states until the ``clk`` side has answered,
-at most 12 ``clk`` cycles plus the synchronizer delays. An ERROR response is
-the usual two-cycle one. ``haddr[31:16]`` is not decoded.
+used. Each transfer inserts wait states until the ``clk`` side has answered.
+The longest data phase is that of a partition read right after another
+transfer, because the bridge first waits for the previous handshake to
+return to zero. It lasts at most 13 ``hclk`` cycles, the last one with
+``hreadyout`` high included, when each signal that crosses the bridge
+takes the full 8 ns that the timing constraints allow it. In RTL
+simulation, where the crossings take no time, it lasts at most 11 ``hclk``
+cycles (10 wait states). An ERROR response is the usual two-cycle one.
+``haddr[31:16]`` is not decoded.
 
 The slave takes an address phase in a cycle in which ``hsel``, ``hready`` and
 ``htrans[1]`` are high. It uses the ``hready`` input as it is given and never
@@ -172,10 +187,12 @@ other              ERROR
 =================  ===============================================
 
 A read of the broadcast range, or a write to a bin address (partition word
-address 0x000 to 0x2FF) in any partition range, gets an ERROR. A broadcast
-write reaches the four partitions in the same ``clk`` cycle. In the top
-range, reads of unused offsets return 0, and writes to them or to a
-read-only register are ignored with OKAY.
+address 0x000 to 0x2FF) in any partition range or the broadcast range, gets
+an ERROR. Other writes through these ranges to read-only or unused
+partition words are ignored with OKAY. A broadcast write reaches the four
+partitions in the same ``clk`` cycle. In the top range, reads of unused
+offsets return 0, and writes to them or to a read-only register are
+ignored with OKAY.
 
 Top registers
 -------------
@@ -199,12 +216,13 @@ Offset  Name             Type  Reset        Fields
 ======  ===============  ====  ===========  ===============================================
 
 A write of WIDTH outside 1 to 32, or of L outside 4 to 500, gets an ERROR
-and changes nothing. The top ``HIST_CTRL`` CLEAR bit reads 1 until every
-partition has finished its clear. A calibration uses the WIDTH that stands
-when START is written, and a write of ``CAL_CTRL`` without START while
-calibration runs changes only the WIDTH of the next one. The saturating
-counters stop at 0xFFFF. ``BX_COUNT`` reads the crossing number of the
-latest accepted strobe, and 0 before the first one.
+and changes nothing. The top ``HIST_CTRL`` CLEAR bit reads 1 while a clear
+runs in any partition, whichever range started it, and for 6 cycles after
+it ends. A calibration uses the WIDTH written with START. A write of
+``CAL_CTRL`` without START, while calibration runs or not, only changes the
+WIDTH that reads back. The saturating counters stop at 0xFFFF.
+``BX_COUNT`` reads the crossing number of the latest accepted strobe, and 0
+before the first one.
 
 Access rules
 ------------
@@ -224,10 +242,13 @@ rules apply alike to the top ``HIST_CTRL`` and to a write of a partition's
 one of them reaches the same SRAM ports. A write to a partition's
 ``HIST_CTRL`` does not change the top ``HIST_CTRL``.
 
-A clear lasts 384 cycles in each partition from the cycle after the write
-reaches it. Updates stop during a clear, and a CLEAR written during a clear
-is ignored. A write with RUN and CLEAR both set starts the clear, and
-counting begins when the clear ends. Calibration first reads
+A clear lasts 384 cycles in each partition, in the cycles given under
+Histogram. The register bus counts it as running from the partition's
+request in cycle *t* to cycle *t*\ +391, which is what the top CLEAR bit
+shows and what these rules use. It passes no CLEAR to a partition in that
+time, so a CLEAR written through any range during a clear is ignored.
+Updates stop during a clear. A write with RUN and CLEAR both set starts the
+clear, and counting begins when the clear ends. Calibration first reads
 ``HIST_STATUS`` of each partition until both halves are idle, then computes
 channels 0 to 95 in order. A bin read over AHB during calibration is served
 between its reads, and their order is free. A read of ``CAL_RESULT`` during
@@ -249,12 +270,14 @@ Port                              Dir    Function
 ``strip_phase[119:0]``            in     Phases, strip *i* in bits 5\ *i*\ +4 to 5\ *i*
 ``hit_out[23:0]``                 out    Frame bits after the cluster cut, sampled by the
                                          top at E6
-``edge_lo_out[1:0]``              out    Own aligned strips 0 and 1 after the mask, sampled
-                                         by the neighbour at E4
-``edge_hi_out[1:0]``              out    Own aligned strips 22 and 23 after the mask,
-                                         sampled by the neighbour at E4
-``edge_lo_in[1:0]``               in     Lower neighbour's strips 22 and 23 (0 in partition 0)
-``edge_hi_in[1:0]``               in     Upper neighbour's strips 0 and 1 (0 in partition 3)
+``edge_lo_out[1:0]``              out    Own aligned strips 0 (bit 0) and 1 (bit 1) after the
+                                         mask, sampled by the neighbour at E4
+``edge_hi_out[1:0]``              out    Own aligned strips 22 (bit 0) and 23 (bit 1) after
+                                         the mask, sampled by the neighbour at E4
+``edge_lo_in[1:0]``               in     Lower neighbour's strips 22 (bit 0) and 23 (bit 1),
+                                         0 in partition 0
+``edge_hi_in[1:0]``               in     Upper neighbour's strips 0 (bit 0) and 1 (bit 1),
+                                         0 in partition 3
 ``bus_valid``, ``bus_write``,     in     Bus request, one per cycle
 ``bus_addr[9:0]``,
 ``bus_wdata[31:0]``
@@ -272,9 +295,10 @@ a steady configuration ``hit_out`` holds a frame for the three cycles S+6
 to S+8 and the edge strips for S+4 to S+6. A MASK write can change them
 in the second or third of those cycles, so the top and the neighbours
 sample them only at E6 and E4. A write request in cycle *t* stores its
-register at the edge that ends cycle *t*\ +1. A read request in cycle *t* returns
-``bus_rdata`` with ``bus_rvalid`` high in cycle *t*\ +4, in request order.
-Writes give no response.
+register at the edge that ends cycle *t*\ +1. A read request in cycle *t*
+returns the register as it stands in cycle *t*\ +2, so it sees every
+earlier write. The data is on ``bus_rdata`` with ``bus_rvalid`` high in
+cycle *t*\ +4, in request order. Writes give no response.
 
 Partition registers
 -------------------
@@ -327,14 +351,26 @@ crossing. The served hit adds 1 to word 32\ *s* + phase.
 When an update reads a count with bit 31 set, its own increment is written,
 the half stops counting and sets its overflow flag, which only a main reset
 or a clear removes. At most the two updates served after it are still
-written. A stopped half neither counts nor drops hits.
+written, and hits dropped at a strobe while they are written may or may
+not be counted in ``HIST_DROPPED``. A stopped half neither counts nor drops
+hits.
 
-The engines count only while RUN is 1. The crossings that count are those
-whose strobe comes after the RUN write reaches the partition. When RUN goes
-to 0, hits still pending are discarded without being counted as dropped.
-Hits that come during a clear are neither counted nor dropped. A clear
-leaves both ``HIST_DROPPED`` counters as they are, and only a main reset
-sets them to 0.
+The engines count only while RUN is 1. For a write of the partition's
+``HIST_CTRL`` requested in cycle *t* at its bus (see Partition ports):
+
+* With RUN = 1, the crossings whose strobe cycle is *t* or later count.
+* With RUN = 0, the crossings whose strobe cycle is *t* or later do not
+  count. The hits served up to cycle *t*\ +1 are counted, and the hits
+  still pending after it are discarded without being counted as dropped.
+* With CLEAR = 1, the clear runs in cycles *t*\ +2 to *t*\ +385. A CLEAR
+  requested in cycles *t*\ +1 to *t*\ +384 is ignored, and one in cycle
+  *t*\ +385 starts a new clear. Hits pending when the clear starts are
+  discarded without being counted as dropped, and the hits of crossings
+  during the clear are neither counted nor dropped. With RUN = 1, counting
+  resumes with the crossings whose strobe cycle is *t*\ +384 or later.
+
+A clear leaves both ``HIST_DROPPED`` counters as they are, and only a main
+reset sets them to 0.
 
 Rate counters
 -------------
@@ -364,11 +400,12 @@ the pipeline. With W the edge that stores the word, OFFSET and the window
 apply to the crossings aligned at an E2 edge after W, DELAY to the frames
 whose tap is selected at an E3 edge after W, MASK to the frames whose own
 and edge strips are captured at an E4 edge after W, and ``CUT`` to the
-frames cut at an E5 edge after W. A write stored at E2 of crossing *n*,
-for example, leaves crossing *n* with the old OFFSET and window, and
-gives frame *n* the new DELAY and MASK. Counted from the partition's
-request in cycle *t*, the first frame whose MASK changes is the first
-whose strobe cycle is *t*-2 or later. With the strobe of frame *n* in cycle
+frames cut at an E5 edge after W. As for OFFSET, a new k of ``RATE_GATE``
+applies to the crossings counted at an E2 edge after W. A write stored at
+E2 of crossing *n*, for example, leaves crossing *n* with the old OFFSET
+and window, and gives frame *n* the new DELAY and MASK. Counted from the
+partition's request in cycle *t*, the first frame whose MASK changes is the
+first whose strobe cycle is *t*-2 or later. With the strobe of frame *n* in cycle
 S, a request in S, S+1 or S+2 changes MASK from frame *n* on, and one in
 S+3 from frame *n*\ +1.
 
@@ -404,11 +441,18 @@ Reset        Minimum length         What it clears
 ``rst_n``    32 ``clk`` cycles      Every ``clk``-domain register: partitions, top
                                     registers, crossing number, ring fill state,
                                     event FIFO, DAQ output, calibration state and
-                                    results. SRAM contents are kept and are not
-                                    defined after power-up
+                                    results. Histogram bins are kept, apart from
+                                    a clear or update that the reset meets
+                                    (below), and are not defined after power-up
 ``hresetn``  8 ``hclk`` cycles      The AHB slave and the ``hclk`` side of the
                                     bridge
 ===========  =====================  ================================================
+
+A main reset stops a histogram clear where it is. The clear may zero up to
+three more words after ``rst_n`` falls, and the words that it had not
+reached keep their counts. The updates of hits already pending at the reset
+may or may not be written. No word takes any other value. The minimum
+length counts ``clk`` cycles, so ``clk`` must run while ``rst_n`` is low.
 
 Each reset alone leaves the other domain running. While ``hresetn`` alone is
 low, triggers, histograms, rate counters, DAQ events and every register keep

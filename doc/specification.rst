@@ -245,7 +245,7 @@ the scan chains like the other configuration registers, so the tester must
 give a main reset after a scan test.
 
 Release 1.0 has no mask: it reads ``STRIP_CFG`` bit 15 as 0 and ignores
-writes to it. Release 1.1 adds the mask as an ECO on release 1.0's layout.
+writes to it.
 
 Histogram engine
 ~~~~~~~~~~~~~~~~
@@ -280,7 +280,9 @@ Counts never wrap, so there is no saturation logic on the loop. When an
 update reads a count with bit 31 set, its increment is still written, the
 half stops counting and it raises a sticky overflow flag. At most the two
 updates after it are still written before the half stops, far below
-2\ :sup:`32`. A stopped half neither counts nor drops hits.
+2\ :sup:`32`. Hits dropped at a strobe while those updates are written may
+or may not be counted in ``HIST_DROPPED``. A stopped half neither counts
+nor drops hits.
 
 A clear writes zeros to all 384 words through port B in 384 cycles while
 updates stop. It also clears the overflow flags and the bypass valid bit,
@@ -429,7 +431,11 @@ ERROR a bin read or a calibration start while a histogram runs or clears,
 and a write that sets run or clear while calibration is busy. It applies
 these rules to writes of a partition's ``HIST_CTRL`` through the partition
 and broadcast ranges as well as to the top ``HIST_CTRL``, because each of
-them reaches the same SRAM ports.
+them reaches the same SRAM ports. It counts each partition's clear as
+running for 392 cycles from the partition's request, the 384 cycles of the
+clear plus the partition bus latency on both sides, so that its count never
+ends first. It passes no CLEAR to a partition while it counts, and the top
+CLEAR bit reads 1 while any of the four counts runs.
 
 Memories
 --------
@@ -471,11 +477,38 @@ Resets
 
 A main reset clears every partition, the top registers, the crossing number,
 the ring fill counter and pointers, the event FIFO, the DAQ output and the
-calibration state and results. SRAM contents are kept. An AHB reset clears
+calibration state and results. Histogram bins are kept, as below. An AHB reset clears
 only the AHB slave and the ``hclk`` side of the bridge, and the main domain
 runs on. Partitions get the synchronized main reset from a top register and
 time it as a synchronous input. In ``test_mode`` the synchronizer outputs are
 bypassed so that the tester drives the resets.
+
+The histogram SRAMs allow no input change inside their setup and hold
+windows, and ``rst_n`` can fall at any moment. So that their inputs change
+only at ``clk`` edges, each partition passes the main reset through a
+2-stage synchronizer (``u_sram_reset_sync``) to the registers whose outputs
+reach a histogram SRAM pin, as a synchronous reset: the engines' pending
+flags, service pointer, write valid flag, clear flag and overflow flag, and
+the partition registers' request valid and write flags and ``RUN``. The
+registers that these sample have no reset, so that a main reset never
+changes their inputs between edges either: the phases held for a crossing,
+the write address, the bypass select and the old count, the request's
+address and data, the strip capture and second-stage registers and the
+crossing flag, and at the top the partition bus's write flag, address and
+data. The synchronized reset asserts at the second or third rising edge
+after ``rst_n`` falls and ends two edges after the partition's reset ends,
+long before a register write can reach the partition. A clear that a main
+reset meets therefore zeroes up to three more words and stops, and the
+words that it had not reached keep their counts. The updates of hits that
+were pending at the reset may or may not be written, and no word takes any
+other value. The synchronizer is not bypassed in ``test_mode``. Its
+registers need ``clk`` to run, as does every minimum reset length below.
+
+The level-1 ring's SRAMs are not protected this way, and a main reset can
+leave any ring word undefined. No event carries such a word as a written
+frame. The crossing number and the fill counter restart at the reset, so a
+trigger at crossing *c* without the not-written flag reads the frame of
+crossing *c* - L, which the ring wrote after the reset ended.
 
 The minimum lengths are set by what each reset must clear:
 
@@ -890,15 +923,14 @@ Full scan uses muxed scan flip-flops.
 =========================  ======  ========================================
 Chains                     Count   Length as built
 =========================  ======  ========================================
-Per partition, 1.0         4       897, 897, 897 and 894 (3,585 flip-flops)
-Per partition, 1.1         4       901, 904, 904 and 902 (3,611 flip-flops)
+Per partition              4       904, 904, 904 and 901 (3,613 flip-flops)
 Top, ``clk``               2       1,358 and 1,357 (2,715 flip-flops)
 Top, ``hclk``              1       108, every ``hclk`` flip-flop
 Total                      19
 =========================  ======  ========================================
 
 The first estimate was about 780 flip-flops a chain. At ``DELAY_DEPTH`` = 48
-the partition has 3,585 flip-flops, and the top's event FIFO and frame
+the partition has 3,613 flip-flops, and the top's event FIFO and frame
 registers give it 2,715 on ``clk``, so the chains are longer than planned.
 The port count stays at 19. The longest chain shifts in 1,358 x 40 ns =
 54 us at 25 MHz.
@@ -907,49 +939,6 @@ The partition chains pass to top ports directly, on ``scan_in`` and
 ``scan_out`` bits 4\ *p* to 4\ *p*\ +3 for partition *p*, with 16 and 17 the
 top ``clk`` chains and 18 the ``hclk`` chain. No chain mixes clocks, and no
 chain ends on a synchronizer's first stage. Shift runs at 25 MHz.
-
-Release 1.1 ECO
----------------
-
-Release 1.1 adds the strip mask to release 1.0's routed databases as an ECO,
-so that the rest of the layout keeps the figures that release 1.0 signed
-off. The RTL, model and testbench changes are one patch, which make applies
-to a copy of the frozen files. The patched partition RTL is synthesized
-with release 1.0's settings, and a planner copies every register input or
-port whose logic now depends on a new register or on ``bus_wdata[15]`` into
-the routed partition, cell for cell from that synthesis. Registers are
-matched by name, and where synthesis numbered one, by the name of the net
-on its output. A copied gate whose inputs and cell equal those of a gate in
-the database is taken from the database, and so is a net that an unchanged
-register reads. Buffers that serve a changed input alone stay in front of
-it, and the buffers that synthesis leaves at hierarchy boundaries are left
-out, as release 1.0's flow removes them. A net of the database that would
-pass the fanout limit of 8 gives its new loads to another net of its buffer
-tree.
-
-The 26 new flip-flops are the 24 ``MASK`` bits, the request bit of
-``bus_wdata[15]`` and the read bit of ``MASK``. Each ``MASK`` bit is placed
-among the flip-flops of its strip's gated configuration tree. Each new
-flip-flop takes the clock and scan enable net of a neighbour on its own
-clock with room under the fanout limit, the one nearest its place, so
-every ``MASK`` bit hangs on a leaf of its strip's gated configuration tree.
-Their reset pins share a branch of their own, a strong buffer on the reset
-tree's upper level with a fanout tree below it, because release 1.0's
-reset tree had 0.150 ns of recovery slack left and could not take 26 more
-loads on its leaves. Each is stitched
-into a chain after a flip-flop of the same clock, and the first two
-flip-flops of chain 1 move to the end of chain 0, where the chains meet at
-the south edge, because chain 0 has no configuration flip-flop of any
-strip. The chains are then 901, 904, 904 and 902 long. New register inputs
-whose hold slack is under 0.1 ns get delay cells, a reset group one at its
-buffer's input. Release 1.0 left the partition 2,498 um2 under its 52%
-utilization, about what the new cells take, so the ECO also downsizes
-cells that have at least 1.0 ns of setup slack and 0.1 ns of hold slack,
-in their places; clock tree cells, hold delay cells, cells under a clock
-wire on Metal2 and the drivers of SRAM pins keep their size. The top
-keeps every cell and wire of release 1.0; only the partition's layout
-inside its GDS changes, since the partition's pins, outline and blockages
-are unchanged.
 
 Verification
 ------------
@@ -971,8 +960,10 @@ depend on them as follows:
   a clear or a calibration completes at once.
 * The FIFO drains at once unless you pass, with each strobe, the number of
   events whose word 9 has been transferred up to that edge.
-* After an overflow it writes only the update that saw bit 31. The RTL may
-  write up to two more, so compare an overflowed half with that allowance.
+* After an overflow it writes only the update that saw bit 31 and counts
+  no drops of that crossing. The RTL may write up to two more updates and
+  count the hits dropped at a strobe in the meantime, so compare an
+  overflowed half with that allowance.
 
 The self-checking top-level testbench is written from this specification
 and the interface document by someone other than the RTL's author, and it
