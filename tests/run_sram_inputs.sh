@@ -50,10 +50,11 @@ for path in "${sources[@]}"; do
     fi
 done
 rm -rf "$build/obj"
-if ! verilator --binary --timing -j 4 --output-groups 4 --output-split-cfuncs 1000 \
-        --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-        --top-module knifefish_tb --Mdir "$build/obj" -o bench "${sources[@]}" > "$build/build.log" 2>&1; then
+        --output-groups 4 --output-split-cfuncs 1000 --prefix Vbench --top-module knifefish_tb \
+        --Mdir "$build/obj" -o bench "${sources[@]}" > "$build/build.log" 2>&1 ||
+   ! make -s -C "$build/obj" -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O0 >> "$build/build.log" 2>&1; then
     tail -20 "$build/build.log"
     echo "build failed, see $build/build.log"
     echo "CHECK FAIL sram_inputs"
@@ -75,7 +76,7 @@ for test in "${tests[@]}"; do
         echo "$test: $watched histogram SRAMs watched, expected 8"
         problems=$((problems + 1))
     fi
-    if [ "$status" -ne 0 ] || [ "$(grep -v '^SRAM ' "$log" | tail -1)" != "BENCH PASS" ]; then
+    if [ "$status" -ne 0 ] || ! grep -qx "BENCH PASS" "$log" || grep -q "BENCH FAIL\|%Error" "$log"; then
         echo "$test: the run ended with status $status and without BENCH PASS, see $log"
         problems=$((problems + 1))
     fi
