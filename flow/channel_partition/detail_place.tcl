@@ -3,8 +3,8 @@
 # Share tie cells
 # The floorplan gives every tied pin a tie cell of its own, and each flip-flop without an asynchronous reset ties
 # its RESET_B high. Ties of single pins within TIE_SHARE_DISTANCE_UM of each other in x and y share one cell, up to
-# the cells' fanout limit, and the others are removed, which leaves no overlap to legalize. Ties at SRAM pins stay
-# single, so that no new wire runs along the macros' pin edges.
+# the cells' fanout limit, and the others are removed, which leaves no overlap to legalize. Most ties hold the
+# SRAMs' unused BIST, mask and port A data pins, which lie side by side along the macros' pin edges.
 proc tie_output_net {tie} {
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -24,15 +24,6 @@ foreach inst [$block getInsts] {
   }
   set net [tie_output_net $inst]
   if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
-    continue
-  }
-  set at_sram 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set at_sram 1
-    }
-  }
-  if {$at_sram} {
     continue
   }
   lappend ties [list {*}[$inst getLocation] $master $inst]
