@@ -486,7 +486,7 @@ bypassed so that the tester drives the resets.
 The histogram SRAMs allow no input change inside their setup and hold
 windows, and ``rst_n`` can fall at any moment. So that their inputs change
 only at ``clk`` edges, each partition passes the main reset through a
-2-stage synchronizer (``u_sram_reset_sync``) to the registers whose outputs
+2-stage synchronizer (``u_sync_reset``) to the registers whose outputs
 reach a histogram SRAM pin, as a synchronous reset: the engines' pending
 flags, service pointer, write valid flag, clear flag and overflow flag, and
 the partition registers' request valid and write flags and ``RUN``. The

@@ -21,7 +21,7 @@ SCAN_TOP_DB = $(if $(filter 6_final,$(SCAN_TOP_STAGE)),build/knifefish/eco/resul
 
 scan-check: scan-check-partition scan-check-top
 
-# The partition has one synchronizer first stage, in its SRAM reset synchronizer
+# The partition has one synchronizer first stage, in its reset synchronizer
 scan-check-partition:
 	$(SCAN_CHECK) --db $(SCAN_PARTITION_DB) --out $(SCAN_BUILD)/channel_partition --sync-stages 1
 

@@ -51,7 +51,7 @@ module channel_partition #(
     logic [503:0]            rate;
     logic [23:0]             aligned;
     logic [23:0]             unmasked;
-    logic                    sram_rst_n;
+    logic                    sync_rst_n;
 
     // Chains are stitched by the flow
     assign scan_out = 4'd0;
@@ -59,14 +59,14 @@ module channel_partition #(
     // Reset the SRAM drivers on a clock edge
     // The main reset asserts at any moment. The registers whose outputs reach a histogram SRAM pin take it
     // through this synchronizer instead, so that no macro input moves between clock edges.
-    sync_2ff u_sram_reset_sync (
+    sync_2ff u_sync_reset (
         .clk (clk),
         .d   (rst_n),
-        .q   (sram_rst_n)
+        .q   (sync_rst_n)
     );
 
     // Capture strips at the pins, then a second stage. These registers have no reset, because the
-    // histogram engines sample them under the SRAM reset.
+    // histogram engines sample them under the synchronized reset.
     always_ff @(posedge clk) begin
         hit_capture <= strip_hit;
         phase_capture <= strip_phase;
@@ -111,7 +111,7 @@ module channel_partition #(
     histogram_engine u_histogram0 (
         .clk        (clk),
         .rst_n      (rst_n),
-        .sram_rst_n (sram_rst_n),
+        .sync_rst_n (sync_rst_n),
         .scan_en    (scan_en),
         .crossing   (crossing),
         .hit        (hit_stage[11:0]),
@@ -129,7 +129,7 @@ module channel_partition #(
     histogram_engine u_histogram1 (
         .clk        (clk),
         .rst_n      (rst_n),
-        .sram_rst_n (sram_rst_n),
+        .sync_rst_n (sync_rst_n),
         .scan_en    (scan_en),
         .crossing   (crossing),
         .hit        (hit_stage[23:12]),
@@ -159,7 +159,7 @@ module channel_partition #(
     ) u_registers (
         .clk           (clk),
         .rst_n         (rst_n),
-        .sram_rst_n    (sram_rst_n),
+        .sync_rst_n    (sync_rst_n),
         .scan_en       (scan_en),
         .bus_valid     (bus_valid),
         .bus_write     (bus_write),

@@ -3,7 +3,7 @@
 module histogram_engine (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        sram_rst_n,
+    input  logic        sync_rst_n,
     input  logic        scan_en,
     input  logic        crossing,
     input  logic [11:0] hit,
@@ -49,6 +49,7 @@ module histogram_engine (
     logic [5:0][31:0] low_ones;
     logic [31:0] incremented;
     logic        overflow_set;
+    logic        overflow_hold;
 
     assign active = run && !overflow && !clearing;
 
@@ -98,11 +99,11 @@ module histogram_engine (
 
     assign dropped_sum = {1'b0, dropped} + 33'(drop_count);
 
-    // Serve pending hits. Every register whose output reaches an SRAM pin takes the SRAM reset, which asserts
-    // on a clock edge, or has no reset, because the macros allow no input change inside their setup and hold
-    // windows.
+    // Serve pending hits. Every register whose output reaches an SRAM pin takes the synchronized
+    // reset, which asserts on a clock edge, or has no reset, because the macros allow no input change
+    // inside their setup and hold windows.
     always_ff @(posedge clk) begin
-        if (!sram_rst_n) begin
+        if (!sync_rst_n) begin
             pending <= '0;
             last_served <= 4'(STRIPS - 1);
         end else begin
@@ -141,7 +142,7 @@ module histogram_engine (
     // Track the write stage and the clear sweep. A clear takes port B at once and drops an
     // update still in flight, whose word the sweep zeroes anyway.
     always_ff @(posedge clk) begin
-        if (!sram_rst_n) begin
+        if (!sync_rst_n) begin
             clearing <= 1'b0;
             write_valid <= 1'b0;
         end else if (clear && !clearing) begin
@@ -195,17 +196,14 @@ module histogram_engine (
     assign incremented = read_data ^ {low_ones[5][30:0], 1'b1};
     assign write_data = write_bypass ? bypass_count : incremented;
 
-    // Stop the half on a count with bit 31 set
-    assign overflow_set = write_valid && !clearing && (write_bypass ? old_count_next[31] : read_data[31]);
+    // Stop the half on a count with bit 31 set. The read data comes late in the cycle, so it meets
+    // the register terms in the last gate. The synchronized reset and a clear's start hold the flag
+    // at 0 through the other term, and no write is valid in the second cycle of that reset.
+    assign overflow_set = write_valid && !clearing && !clear && (write_bypass ? old_count_next[31] : read_data[31]);
+    assign overflow_hold = overflow && sync_rst_n && !(clear && !clearing);
 
     always_ff @(posedge clk) begin
-        if (!sram_rst_n) begin
-            overflow <= 1'b0;
-        end else if (clear && !clearing) begin
-            overflow <= 1'b0;
-        end else if (overflow_set) begin
-            overflow <= 1'b1;
-        end
+        overflow <= overflow_set || overflow_hold;
     end
 
     // Capture bin read data next to the SRAM

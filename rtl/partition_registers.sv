@@ -6,7 +6,7 @@ module partition_registers #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
-    input  logic                     sram_rst_n,
+    input  logic                     sync_rst_n,
     input  logic                     scan_en,
     input  logic                     bus_valid,
     input  logic                     bus_write,
@@ -60,11 +60,11 @@ module partition_registers #(
     logic        register_valid;
 
     // Capture the request at the pins. Write data bits 31:22 are dropped here, because no
-    // register stores them. The valid and write flags take the SRAM reset, which asserts on a
-    // clock edge, and the address and data have no reset, because they reach the histogram
-    // SRAMs and their registers.
+    // register stores them. The valid and write flags take the synchronized reset, which
+    // asserts on a clock edge, and the address and data have no reset, because they reach the
+    // histogram SRAMs and their registers.
     always_ff @(posedge clk) begin
-        if (!sram_rst_n) begin
+        if (!sync_rst_n) begin
             request_valid <= 1'b0;
             request_write <= 1'b0;
         end else begin
@@ -136,9 +136,9 @@ module partition_registers #(
         end
     end
 
-    // Store RUN under the SRAM reset, since it selects the histogram SRAMs' read address
+    // Store RUN under the synchronized reset, since it selects the histogram SRAMs' read address
     always_ff @(posedge clk) begin
-        if (!sram_rst_n) begin
+        if (!sync_rst_n) begin
             hist_run <= 1'b0;
         end else if (write_strobe && request_addr == PART_HIST_CTRL) begin
             hist_run <= request_wdata[0];

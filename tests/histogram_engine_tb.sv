@@ -23,7 +23,7 @@ module histogram_engine_tb;
     histogram_engine dut (
         .clk        (clk),
         .rst_n      (rst_n),
-        .sram_rst_n (rst_n),
+        .sync_rst_n (rst_n),
         .scan_en    (1'b0),
         .crossing   (crossing),
         .hit        (hit),

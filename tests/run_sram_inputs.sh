@@ -17,7 +17,7 @@ if [ "${1:-}" = "--self-test" ]; then
     rm -rf "$rtl"
     mkdir -p "$rtl"
     cp "$root"/rtl/*.sv "$rtl"/
-    perl -0pi -e 's/always_ff \@\(posedge clk\) begin\n        if \(!sram_rst_n\) begin\n            clearing/always_ff \@(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin\n            clearing/' \
+    perl -0pi -e 's/always_ff \@\(posedge clk\) begin\n        if \(!sync_rst_n\) begin\n            clearing/always_ff \@(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin\n            clearing/' \
         "$rtl/histogram_engine.sv"
     if cmp -s "$root/rtl/histogram_engine.sv" "$rtl/histogram_engine.sv"; then
         echo "self-test: the write stage of rtl/histogram_engine.sv was not found, so no bad copy was made"

@@ -96,6 +96,8 @@ export SKEW_LIMIT = 0.8
 # wires with 12% less than the flow's estimate.
 export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.15
+# The main reset's paths get this much more from the clock tree on (post_cts.tcl)
+export RESET_REPAIR_MARGIN = 0.4
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -131,6 +131,14 @@ split_clock_fanout 8
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
+
+# Repair the main reset to a margin
+# Hold repair puts delay cells on the reset tree, for its removal checks and the clock gates' enables, and
+# routing and antenna diodes slow the tree further. In one run that took its recovery and gate-enable paths 0.05
+# to 0.31 ns past the input budget at sign-off, where the flow had seen them meet. From here to the end of the
+# flow rst_n arrives RESET_REPAIR_MARGIN later than its budget, which keeps hold repair off its tightest
+# branches; sign-off and the views read the budget itself.
+set_input_delay {*}[at_mean_arrival clk] -max [expr {4.5 + $::env(RESET_REPAIR_MARGIN)}] [get_ports rst_n]
 estimate_parasitics -placement
 report_corner_slack "Clock tree" $corners
 

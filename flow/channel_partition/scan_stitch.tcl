@@ -4,7 +4,7 @@ source $::env(FLOW_LIBRARY)/pins.tcl
 source $::env(FLOW_LIBRARY)/scan.tcl
 
 # Collect the scan flops
-# A chain must not end on the SRAM reset synchronizer's first stage, whose output may be metastable in capture.
+# A chain must not end on the reset synchronizer's first stage, whose output may be metastable in capture.
 set flops {}
 set first_stages {}
 foreach inst [[ord::get_db_block] getInsts] {
