@@ -16,7 +16,7 @@ export SYNTH_HDL_FRONTEND = slang
 TOP_FILES := $(shell cd $(PROJECT_ROOT) && $(PYTHON_EXE) -c 'import json; \
   top = json.load(open("designs/knifefish.json"))["files"]; \
   partition = json.load(open("designs/channel_partition.json"))["files"]; \
-  common = ["rtl/knifefish_pkg.sv", "rtl/clock_gate.sv"]; \
+  common = ["rtl/knifefish_pkg.sv", "rtl/clock_gate.sv", "rtl/sync_2ff.sv"]; \
   print(" ".join(f for f in top if f not in partition or f in common))')
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(TOP_FILES))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/knifefish_func.sdc
