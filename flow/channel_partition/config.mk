@@ -69,7 +69,7 @@ export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/detail_place.tcl
 # About 280 flip-flops without an asynchronous reset tie RESET_B high, a tie cell each (7.3 um2) from the floorplan.
 # Ties within this distance share a cell.
-export TIE_SHARE_DISTANCE_UM = 30
+export TIE_SHARE_DISTANCE_UM = 50
 # Repair slew and capacitance with wide margins, here and at global routing. Against the extracted layout, the
 # global-route estimate read the slew at SRAM inputs 40 to 60% low and missed the SRAMs' 0.6 ns input limit.
 export SLEW_MARGIN = 45
@@ -98,6 +98,10 @@ export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.15
 # The main reset's paths get this much more from the clock tree on (post_cts.tcl)
 export RESET_REPAIR_MARGIN = 0.4
+# Reset pins left under this much removal slack by hold repair get delay cells of their own (post_cts.tcl)
+export RESET_REMOVAL_MARGIN = 0.05
+# After repair, cells with this much setup slack may be downsized (post_cts.tcl)
+export AREA_RECOVERY_SETUP_MARGIN = 0.5
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

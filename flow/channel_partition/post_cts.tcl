@@ -144,6 +144,70 @@ report_corner_slack "Clock tree" $corners
 
 # Repair setup and hold at both corners
 repair_timing_helper
+
+# Delay the reset pins that still miss removal
+# With the reset margin, hold repair leaves a few reset pins that hang near the tree's root, on flip-flops whose
+# gated clocks arrive late, short of removal at the fast corner. Each gets delay cells of its own in front of it,
+# which its late clock leaves room for in recovery.
+for {set round 1} {$round <= 3} {incr round} {
+  set short_pins {}
+  foreach pin [get_pins */RESET_B] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $::env(RESET_REMOVAL_MARGIN)} {
+      lappend short_pins $pin
+    }
+  }
+  if {![llength $short_pins]} {
+    break
+  }
+  foreach pin $short_pins {
+    set name [string map {. _ / _ [ _ ] _ $ _} [get_full_name $pin]]_removal$round
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name $name -net_name ${name}_net
+  }
+  estimate_parasitics -placement
+  puts "Reset: [llength $short_pins] reset pins short of removal, a delay cell each (round $round)"
+}
+
+# Recover area off the critical paths
+# The outline is fixed, and the partition's cells fill it to within 0.3% of its utilization target. Downsize
+# cells with setup slack to spare. Clock tree cells, clock gates, hold delay cells, ties, antenna diodes and the
+# drivers of SRAM pins, whose transition limit is tighter than the cells' own, keep their size.
+set area_kept 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isFiller]} {
+    continue
+  }
+  set keep [regexp {dlygate|tie|antenna|slgcp} [$master getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$keep || $net eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      set keep 1
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set keep 1
+        }
+      }
+    }
+  }
+  if {$keep} {
+    $inst setDoNotTouch 1
+    incr area_kept
+  }
+}
+report_hold_buffers "Before area recovery"
+repair_timing -recover_power 100 -setup_margin $::env(AREA_RECOVERY_SETUP_MARGIN)
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+puts "Area: $area_kept cells kept their size"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
