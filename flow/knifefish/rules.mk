@@ -128,7 +128,7 @@ top-eco: top-final
 	$(MAKE) $(TOP_ECO)/results/6_final.gds
 
 $(TOP_ECO)/results/6_final.gds: $(TOP_BUILD)/results/6_final.gds flow/knifefish/eco.tcl \
-  flow/knifefish/corner_extraction.tcl
+  flow/knifefish/corner_extraction.tcl flow/knifefish/config.mk
 	$(MAKE) top-do-eco
 
 # Extract the routed top the way sign-off does, and scale each corner's wire capacitance by sign-off's spread
