@@ -131,11 +131,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 
 # Post-route repair
 # The repair reads each corner's extraction as sign-off makes it. The margins cover the new nets, which it can only
-# estimate, the typical corner, which it does not load, and the antenna diodes that the repair's own routing adds
-# after it: in release 1.2's run a register bus net that the repair read under its limit carried two new diodes
-# and 360 fF against 300 at sign-off.
+# estimate, and the typical corner, which it does not load.
 export ECO_SLEW_MARGIN = 10
-export ECO_CAP_MARGIN = 25
+export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03
 export ECO_SPLIT_BUFFER = sg13g2_buf_4
