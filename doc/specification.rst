@@ -1011,6 +1011,9 @@ Run                          Covers
 ``histogram_engine``         Unit bench: counts near 2\ :sup:`31`, same-bin chains, same-bin
                              right after a clear (R2)
 ``sram_2p_512x32``           Assertion that the ports never meet on one word, in every run (R1)
+``test-sram-inputs``         Runs ``reset_within_cycle`` and ``resets`` with a watch on every
+                             histogram SRAM input, which must change only at a rising ``clk``
+                             edge (S1)
 ===========================  =================================================================
 
 Besides the testbench, the flow checks the items that it alone can show:

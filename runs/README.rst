@@ -195,6 +195,47 @@ the flow's ``def2stream``, outside ``make pictures``.
      - 348,682
      - :doc:`release_1_1`
 
+   * - P4
+     - ``channel_partition``, 076a2e2
+     - final, sign-off FAIL (``slack``)
+     - -0.310 ns
+     - --
+     - +0.033 ns
+     - 0
+     - 0
+     - 416,223
+     - :doc:`release_1_2`
+   * - P5
+     - ``channel_partition``, e4d860c
+     - final, sign-off FAIL (``slack``)
+     - -0.480 ns
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - :doc:`release_1_2`
+   * - R1.2
+     - ``channel_partition``, c6a5cc2
+     - final, SIGNOFF OPEN (``slack``)
+     - -0.564 ns
+     - -0.598 ns
+     - +0.023 ns
+     - 0
+     - 0
+     - 413,202
+     - :doc:`release_1_2`
+   * - R1.2
+     - ``knifefish``, c6a5cc2 brought to 152c24b
+     - final, SIGNOFF OPEN (``electrical``, ``levels``)
+     - +0.608 ns
+     - 0
+     - +0.036 ns
+     - 0
+     - 0
+     - 349,321
+     - :doc:`release_1_2`
+
 Runs P3 and T6 were built in one clone, made at commit 3bd2b8f and pulled forward to 77155f1 as the fixes in
 :doc:`outline_closure` landed, each level restarting from the stage that a fix changed; ``make signoff`` at
 77155f1 in that clone found every stage up to date. The release run is ``make signoff`` from an empty build in a
@@ -218,3 +259,8 @@ equals release 1.0's by checksum.
 
 Besides the run records, :doc:`flat_timing` gives the release run's flat timing by path group and its clock spread,
 and :doc:`bench_history` the testbench's runs and the outcome of each mutant survivor.
+
+Release 1.2 is a new run from the RTL, with the strip mask in it and the main reset reaching the histogram SRAMs'
+drivers on a clock edge. Rows P4 and P5 are earlier runs of ``make signoff`` in fresh clones that were stopped
+after the partition's sign-off, and rows R1.2 are the release run; :doc:`release_1_2` gives what each changed. P5's
+hold and area were not kept, since its build was reused.
