@@ -19,14 +19,12 @@ built layout can give come from the release run, release 1.0:
 layouts of runs P3 (partition) and T6 (top) exactly, unless they are
 marked as run T5's, the last build at the 1,070 um outline.
 
-Release 1.1 adds the strip mask (``STRIP_CFG`` bit 15) as an ECO on release
-1.0's layout. Its block has the same outline, pins, abstract, supply and
-clock structure as release 1.0's, so everything in these notes applies to
-both. Only the partition's layout inside the top's GDS, the netlists, the
-parasitics and the partition's timing models differ, and ``make handoff``
-writes release 1.1's views (``make handoff HANDOFF_RELEASE=1.0`` writes
-release 1.0's into ``build/handoff_1_0``). The scan chains of each
-partition are 901, 904, 904 and 902 flip-flops long in release 1.1.
+Release 1.2, the block as it now stands, holds the strip mask (``STRIP_CFG``
+bit 15) and the synchronized reset of the histogram SRAMs' drivers, and was
+laid out again by a new run with release 1.0's floorplan, outline, pins,
+supply and clock structure, so the shapes and structure in these notes
+apply to it. Timing, clock arrival and area figures of its own layout are
+in the run record of release 1.2, and ``make handoff`` writes its views.
 
 Outline
 -------
@@ -346,7 +344,7 @@ To test the block:
 6. After the last unload, lower ``test_mode`` and hold ``rst_n`` low for 32
    ``clk`` cycles, and ``hresetn`` for its own minimum, before functional
    use. Shifting leaves scan data in every register, the configuration
-   registers and release 1.1's ``MASK`` bits included.
+   registers and the ``MASK`` bits included.
 
 The shift constraints are ``knifefish_shift.sdc`` and
 ``channel_partition_shift.sdc``. ``make scan-check`` shifts a pattern through

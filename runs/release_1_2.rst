@@ -160,6 +160,11 @@ Strict antenna reading, worst ratio             215.2                   206.5
 Partition mutants at the release bars           27 of 30                27 of 30
 ==============================================  ======================  ======================================
 
+``make handoff`` in the release clone, brought to 1280ad0, which adds only these records, wrote the 28 views with
+a manifest naming 1280ad0 with a clean tree::
+
+  CHECK PASS handoff: 28 views, none missing or older than its database
+
 What was not run
 ----------------
 

@@ -41,6 +41,9 @@ levels, with two misses listed in `signoff/pending`:
   antenna rounds put two diodes on its net. Every other top check passed (28); `levels` stays open because the
   partition is not signed off.
 
+`make handoff` in the release clone, brought to 1280ad0 (records only), wrote release 1.2's 28 views from the run's
+databases, with a manifest naming 1280ad0 with a clean tree and both sign-offs `OPEN`.
+
 The main reset's fix is shown by `make test-sram-inputs`: on release 1.1's RTL it reports 72 histogram SRAM input
 moves between clock edges in the runs `reset_within_cycle` and `resets`, and on release 1.2's none. CI
 (`.ci/run`, empty `HOME`) passed on a clean clone of 3fe9e5f in 19 minutes; the commits after it change only
