@@ -46,8 +46,8 @@ databases, with a manifest naming 1280ad0 with a clean tree and both sign-offs `
 
 The main reset's fix is shown by `make test-sram-inputs`: on release 1.1's RTL it reports 72 histogram SRAM input
 moves between clock edges in the runs `reset_within_cycle` and `resets`, and on release 1.2's none. CI
-(`.ci/run`, empty `HOME`) passed on a clean clone of 3fe9e5f in 19 minutes; the commits after it change only
-`signoff/pending`, a flow setting that the run showed to change nothing, and records.
+(`.ci/run`, empty `HOME`) passed on clean clones of 3fe9e5f (19 minutes) and d41dfde (21 minutes); the commits
+after d41dfde change only records and documents.
 
 Release 1.1's ECO, which built the strip mask on release 1.0's routed databases, is no longer part of the build
 or CI, since its patch does not apply to the RTL that already holds it. Its files stay in the tree and run at
