@@ -7,6 +7,7 @@
     "rtl/sync_2ff.sv",
     "rtl/channel_aligner.sv",
     "rtl/cluster_cut.sv",
+    "rtl/count_increment.sv",
     "rtl/prefix_and_level.sv",
     "rtl/histogram_engine.sv",
     "rtl/rate_counters.sv",

@@ -9,6 +9,7 @@
     "rtl/reset_sync.sv",
     "rtl/channel_aligner.sv",
     "rtl/cluster_cut.sv",
+    "rtl/count_increment.sv",
     "rtl/prefix_and_level.sv",
     "rtl/histogram_engine.sv",
     "rtl/rate_counters.sv",

@@ -45,6 +45,7 @@ module histogram_engine (
     logic [31:0] write_data;
     logic [31:0] old_count;
     logic [31:0] old_count_next;
+    logic [31:0] bypass_sum;
     logic [31:0] bypass_count;
     logic [5:0][31:0] low_ones;
     logic [31:0] incremented;
@@ -171,8 +172,23 @@ module histogram_engine (
     end
 
     // Keep the old count for a same-word update in the next cycle
-    assign old_count_next = old_count + 32'd1;
-    assign bypass_count = (old_count + 32'd2) & {32{!clearing}};
+    // The two sums are built apart. The bypass count reaches B_DIN, whose hold time needs about 1 ns of delay cells
+    // after old_count at the slow corner, and these must not sit on the one-cycle increment back to old_count.
+    count_increment #(
+        .STEP (1)
+    ) u_next_count (
+        .count (old_count),
+        .sum   (old_count_next)
+    );
+
+    count_increment #(
+        .STEP (2)
+    ) u_bypass_count (
+        .count (old_count),
+        .sum   (bypass_sum)
+    );
+
+    assign bypass_count = bypass_sum & {32{!clearing}};
 
     always_ff @(posedge clk) begin
         old_count <= write_bypass ? old_count_next : read_data;

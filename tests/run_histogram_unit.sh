@@ -17,6 +17,7 @@ if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
         "$root/rtl/knifefish_pkg.sv" \
         "$root/rtl/clock_gate.sv" \
         "$root/rtl/sram_2p_512x32.sv" \
+        "$root/rtl/count_increment.sv" \
         "$root/rtl/prefix_and_level.sv" \
         "$root/rtl/histogram_engine.sv" \
         "$root/tests/histogram_engine_tb.sv" > "$build/build.log" 2>&1; then
