@@ -118,11 +118,13 @@ top-do-%:
 	$(TOP_FLOW) do-$*
 
 # Repair the routed top on its extracted wires, then write the final report and layout of the repaired database
+# The repair runs in two rounds. Each round's antenna repair reroutes nets after its electrical repair has judged them,
+# so the second round extracts the first round's result and repairs that again.
+TOP_ECO_FIRST = $(TOP_BUILD)/eco_first
 TOP_ECO = $(TOP_BUILD)/eco
-TOP_ECO_FLOW = nice -n 10 $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-  WORK_HOME=$(TOP_ECO) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/logs \
-  REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects NUM_CORES=$(TOP_THREADS) \
-  PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
+top_eco_flow = nice -n 10 $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects \
+  NUM_CORES=$(TOP_THREADS) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
 
 top-eco: top-final
 	$(MAKE) $(TOP_ECO)/results/6_final.gds
@@ -131,26 +133,29 @@ $(TOP_ECO)/results/6_final.gds: $(TOP_BUILD)/results/6_final.gds flow/knifefish/
   flow/knifefish/corner_extraction.tcl flow/knifefish/config.mk
 	$(MAKE) top-do-eco
 
-# Extract the routed top the way sign-off does, and scale each corner's wire capacitance by sign-off's spread
-TOP_EXTRACTION = $(TOP_ECO)/extraction
+# One repair round: $(call top_eco_round,FOLDER,SOURCE_DB,SOURCE_SDC)
+# It extracts the source database the way sign-off does, scales each corner's wire capacitance by sign-off's spread,
+# and writes FOLDER/results/6_1_fill.odb.
 TOP_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-top-corner-extraction:
-	mkdir -p $(TOP_EXTRACTION)
-	EXTRACTION_DB=$(TOP_BUILD)/results/6_final.odb EXTRACTION_RULES=$(TOP_RCX_RULES) \
-	  EXTRACTION_TECH_LEF=$(KIT_VIEWS)/lef/sg13g2_tech.lef EXTRACTION_SPEF=$(TOP_EXTRACTION)/nominal.spef \
+define top_eco_round
+	mkdir -p $(1)/results $(1)/logs $(1)/reports $(1)/objects $(1)/extraction
+	EXTRACTION_DB=$(2) EXTRACTION_RULES=$(TOP_RCX_RULES) \
+	  EXTRACTION_TECH_LEF=$(KIT_VIEWS)/lef/sg13g2_tech.lef EXTRACTION_SPEF=$(1)/extraction/nominal.spef \
 	  nice -n 10 openroad -no_init -exit -threads $(TOP_THREADS) flow/knifefish/corner_extraction.tcl \
-	  -log $(TOP_EXTRACTION)/extraction.log
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(TOP_EXTRACTION)/nominal.spef > $(TOP_EXTRACTION)/slow.spef
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(TOP_EXTRACTION)/nominal.spef > $(TOP_EXTRACTION)/fast.spef
-	grep -q '^\*C_UNIT 1.12 PF' $(TOP_EXTRACTION)/slow.spef && grep -q '^\*C_UNIT 0.88 PF' $(TOP_EXTRACTION)/fast.spef
+	  -log $(1)/extraction/extraction.log
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(1)/extraction/nominal.spef > $(1)/extraction/slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(1)/extraction/nominal.spef > $(1)/extraction/fast.spef
+	grep -q '^\*C_UNIT 1.12 PF' $(1)/extraction/slow.spef && grep -q '^\*C_UNIT 0.88 PF' $(1)/extraction/fast.spef
+	$(call top_eco_flow,$(1)) run RUN_SCRIPT=$(abspath flow/knifefish/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  ECO_SOURCE_DB=$(2) ECO_SOURCE_SDC=$(3) ECO_SLOW_SPEF=$(1)/extraction/slow.spef \
+	  ECO_FAST_SPEF=$(1)/extraction/fast.spef
+	@grep "^ECO:" $(1)/logs/7_eco.log
+endef
 
-top-do-eco: top-corner-extraction
-	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(abspath flow/knifefish/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
-	  ECO_SOURCE_DB=$(TOP_BUILD)/results/6_final.odb ECO_SOURCE_SDC=$(TOP_BUILD)/results/6_final.sdc \
-	  ECO_SLOW_SPEF=$(TOP_EXTRACTION)/slow.spef ECO_FAST_SPEF=$(TOP_EXTRACTION)/fast.spef
-	$(TOP_ECO_FLOW) do-6_report do-gds
-	@grep "^ECO:" $(TOP_ECO)/logs/7_eco.log
+top-do-eco:
+	$(call top_eco_round,$(TOP_ECO_FIRST),$(TOP_BUILD)/results/6_final.odb,$(TOP_BUILD)/results/6_final.sdc)
+	$(call top_eco_round,$(TOP_ECO),$(TOP_ECO_FIRST)/results/6_1_fill.odb,$(TOP_ECO_FIRST)/results/6_1_fill.sdc)
+	$(call top_eco_flow,$(TOP_ECO)) do-6_report do-gds
 	@echo "top-eco: layout in $(TOP_ECO)/results/6_final.gds"
 
 top-signoff: top-eco
@@ -196,6 +201,6 @@ top-early: top-place
 	signoff run signoff/knifefish.toml --early $(TOP_BUILD)/results/3_place.odb -D partition_views=$(TOP_PARTITION_VIEWS)
 
 top-clean:
-	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_ECO)
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_ECO_FIRST) $(TOP_ECO)
 
 .DEFAULT_GOAL := $(top_saved_default_goal)
