@@ -298,7 +298,9 @@ sample them only at E6 and E4. A write request in cycle *t* stores its
 register at the edge that ends cycle *t*\ +1. A read request in cycle *t*
 returns the register as it stands in cycle *t*\ +2, so it sees every
 earlier write. The data is on ``bus_rdata`` with ``bus_rvalid`` high in
-cycle *t*\ +4, in request order. Writes give no response.
+cycle *t*\ +4, in request order. Writes give no response. The bus must
+carry no request while ``rst_n`` is low or in the first two cycles after
+it rises. The top sends none then.
 
 Partition registers
 -------------------

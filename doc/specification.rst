@@ -496,8 +496,11 @@ the write address, the bypass select and the old count, the request's
 address and data, the strip capture and second-stage registers and the
 crossing flag, and at the top the partition bus's write flag, address and
 data. The synchronized reset asserts at the second or third rising edge
-after ``rst_n`` falls and ends two edges after the partition's reset ends,
-long before a register write can reach the partition. A clear that a main
+after ``rst_n`` falls and ends two edges after the partition's reset ends.
+A partition therefore takes a bus request only from the third cycle after
+its ``rst_n`` rises, and the top's first request reaches it in the fourth
+at the earliest, since the bridge's ``clk`` side first passes its sync and
+idle states. A clear that a main
 reset meets therefore zeroes up to three more words and stops, and the
 words that it had not reached keep their counts. The updates of hits that
 were pending at the reset may or may not be written, and no word takes any
