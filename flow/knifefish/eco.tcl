@@ -395,6 +395,21 @@ connect_supply_pins
 report_hold_buffers "ECO"
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 
+# Give the other nets back their guides, so that a later repair round can route any net again
+set restored 0
+dict for {name guides} $::saved_guides {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [llength [$net getGuides]] > 0 } {
+    continue
+  }
+  foreach guide $guides {
+    lassign $guide layer via_layer x_low y_low x_high y_high
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+  }
+  incr restored
+}
+puts "ECO: guides given back to $restored nets"
+
 # Hand the database to the final report, which extracts the repaired wires
 write_db $eco_dir/6_1_fill.odb
 file copy -force $::env(ECO_SOURCE_SDC) $eco_dir/6_1_fill.sdc
