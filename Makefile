@@ -57,8 +57,22 @@ partition-route: partition-global-route
 # only when the final database is newer than it.
 PARTITION_LOGS := $(PARTITION_BUILD)/logs/ihp-sg13g2/$(PARTITION)/base
 partition-final: partition-route
+	$(MAKE) --no-print-directory $(PARTITION_RESULTS)/6_1_fill.odb
 	$(PARTITION_FLOW) $(PARTITION_LOGS)/6_report.log $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory $(PARTITION_RESULTS)/6_final.gds
+
+# Repair the routed partition on its extracted wires, in two rounds as the top (flow/knifefish/rules.mk)
+# The second round writes the flow's 6_1_fill database in place of its copy of the routed one, and the flow's final
+# report and layout follow from it. Each round keeps its extraction and logs in a folder of its own.
+PARTITION_ECO_FIRST := $(PARTITION_BUILD)/eco_first
+PARTITION_ECO := $(PARTITION_BUILD)/eco
+partition_eco_flow = $(PARTITION_FLOW) RESULTS_DIR=$(1) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports \
+	OBJECTS_DIR=$(2)/objects
+
+$(PARTITION_RESULTS)/6_1_fill.odb: $(PARTITION_RESULTS)/5_route.odb flow/knifefish/eco.tcl \
+  flow/knifefish/corner_extraction.tcl flow/knifefish/parasitics.tcl $(PARTITION_CONFIG)
+	$(call post_route_round,$(PARTITION_ECO_FIRST),$(PARTITION_RESULTS)/5_route.odb,$(PARTITION_RESULTS)/5_route.sdc,$(call partition_eco_flow,$(PARTITION_ECO_FIRST)/results,$(PARTITION_ECO_FIRST)),$(NUM_CORES))
+	$(call post_route_round,$(PARTITION_ECO),$(PARTITION_ECO_FIRST)/results/6_1_fill.odb,$(PARTITION_ECO_FIRST)/results/6_1_fill.sdc,$(call partition_eco_flow,$(PARTITION_RESULTS),$(PARTITION_ECO)),$(NUM_CORES),$(POST_ROUTE_LATER_ROUND))
 
 $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.def
 	$(PARTITION_FLOW) finish
@@ -139,7 +153,7 @@ ci-partition: partition-checks partition-checks-fail partition-early
 
 partition-clean:
 	rm -rf $(PARTITION_BUILD)/results $(PARTITION_BUILD)/logs $(PARTITION_BUILD)/reports $(PARTITION_BUILD)/objects \
-		$(PARTITION_CHECKS)
+		$(PARTITION_CHECKS) $(PARTITION_ECO_FIRST) $(PARTITION_ECO)
 
 # Sign-off of both levels from a clean checkout
 # Each level is built to GDS and judged by signoff, which records its figures in runs/signoff.csv; then the

@@ -103,6 +103,23 @@ export RESET_REMOVAL_MARGIN = 0.05
 # After repair, cells with this much setup slack may be downsized (post_cts.tcl)
 export AREA_RECOVERY_SETUP_MARGIN = 0.5
 
+# Post-route repair (flow/knifefish/eco.tcl, the top's repair)
+# The repair reads each corner's extraction as sign-off makes it, and estimates new nets with the top's scaled wire
+# figures, which lie above the platform's. The margins cover the new nets and the typical corner, which it does not
+# load. In one run the routed partition missed setup by up to 0.243 ns at sign-off where the flow, on its global-route
+# estimate, had read -0.139 ns.
+export ECO_SDC = $(SDC_FILE)
+export ECO_PARASITICS_FILE = $(PROJECT_ROOT)/flow/knifefish/parasitics.tcl
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03
+export ECO_SPLIT_BUFFER = sg13g2_buf_4
+export ECO_CLOCK_PIN_SLEW = 0.12
+export ECO_CLOCK_PIN_BUFFER = sg13g2_buf_2
+export ECO_READ_SOURCE_BUFFER = sg13g2_buf_16
+export ECO_READ_LOAD_BUFFER = sg13g2_buf_4
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -170,8 +170,11 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Recover area off the critical paths
 # The outline is fixed, and the partition's cells fill it to within 0.3% of its utilization target. Downsize
-# cells with setup slack to spare. Clock tree cells, clock gates, hold delay cells, ties, antenna diodes and the
-# drivers of SRAM pins, whose transition limit is tighter than the cells' own, keep their size.
+# cells with setup slack to spare. Clock tree cells, clock gates, hold delay cells, ties, antenna diodes, the
+# drivers of SRAM pins, whose transition limit is tighter than the cells' own, and the cells that SRAM outputs
+# drive, which start the histogram loop's one-cycle path, keep their size. No cell may become a delay cell: in
+# one run the recovery swapped 92 buffers for delay cells, one of them (a buf_8) on a register read path that
+# then missed setup by 0.222 ns at sign-off, and took an SRAM output's buf_4 down to a buf_1.
 set area_kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -192,6 +195,11 @@ foreach inst [$block getInsts] {
           set keep 1
         }
       }
+    } elseif {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+        set keep 1
+      }
     }
   }
   if {$keep} {
@@ -199,8 +207,14 @@ foreach inst [$block getInsts] {
     incr area_kept
   }
 }
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
+if {![llength $delay_cells]} {
+  error "Area: no delay cells found to bar from the area recovery"
+}
+set_dont_use $delay_cells
 report_hold_buffers "Before area recovery"
 repair_timing -recover_power 100 -setup_margin $::env(AREA_RECOVERY_SETUP_MARGIN)
+unset_dont_use $delay_cells
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0

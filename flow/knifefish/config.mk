@@ -129,9 +129,12 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 # of the capacity free, so it gets 100 rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
-# Post-route repair
+# Post-route repair (eco.tcl)
 # The repair reads each corner's extraction as sign-off makes it. The margins cover the new nets, which it can only
 # estimate, and the typical corner, which it does not load.
+export ECO_SDC = $(SDC_FILE)
+export ECO_PARASITICS_FILE = $(LAYER_PARASITICS_FILE)
+export ECO_KEEP_PORTS = strip_*
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.05

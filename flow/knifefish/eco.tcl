@@ -1,4 +1,4 @@
-# Top post-route repair
+# Post-route repair of a level, the top's or the partition's
 
 source $::env(FLOW_LIBRARY)/slack.tcl
 source $::env(FLOW_LIBRARY)/query.tcl
@@ -8,9 +8,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE_DB)
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
+source $::env(ECO_PARASITICS_FILE)
 set corners {slow fast}
 set block [ord::get_db_block]
 set eco_dir $::env(RESULTS_DIR)
@@ -62,11 +62,14 @@ proc routed_midpoint { wire } {
   return [lrange [lindex $segments end] 1 2]
 }
 
-# Keep the strip port nets as they are
-# Each runs the few microns from its port to its port buffer in the strip margin.
+# Keep the nets of the ports that ECO_KEEP_PORTS names (none if unset) as they are
+# At the top, each strip port net runs the few microns from its port to its port buffer in the strip margin.
+set keep_ports [expr {[info exists ::env(ECO_KEEP_PORTS)] ? $::env(ECO_KEEP_PORTS) : {}}]
 foreach port [$block getBTerms] {
-  if { [string match strip_* [$port getName]] } {
-    [$port getNet] setDoNotTouch 1
+  foreach pattern $keep_ports {
+    if { [string match $pattern [$port getName]] } {
+      [$port getNet] setDoNotTouch 1
+    }
   }
 }
 
@@ -214,8 +217,11 @@ dict for {name net} $split_nets {
 puts "ECO: $split nets split along their wires"
 # Pin swaps and buffer removal would change nets on cells that keep their master and place, which the rerouting
 # below does not see, so the timing repair makes neither.
+# A later round gives ECO_TIMING_ARGS, since it reads global routes that the round before left on cells that its
+# antenna repair pushed aside: the resizer's rebuffering there stopped with RSZ-0074 on a partition.
+set timing_args [expr {[info exists ::env(ECO_TIMING_ARGS)] ? $::env(ECO_TIMING_ARGS) : {}}]
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap \
-  -skip_buffer_removal
+  -skip_buffer_removal {*}$timing_args
 report_corner_slack "ECO repaired" $corners
 set changed [dict create]
 foreach inst [$block getInsts] {

@@ -133,28 +133,32 @@ $(TOP_ECO)/results/6_final.gds: $(TOP_BUILD)/results/6_final.gds flow/knifefish/
   flow/knifefish/corner_extraction.tcl flow/knifefish/config.mk
 	$(MAKE) top-do-eco
 
-# One repair round: $(call top_eco_round,FOLDER,SOURCE_DB,SOURCE_SDC)
-# It extracts the source database the way sign-off does, scales each corner's wire capacitance by sign-off's spread,
-# and writes FOLDER/results/6_1_fill.odb.
-TOP_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define top_eco_round
+# One post-route repair round of either level:
+# $(call post_route_round,FOLDER,SOURCE_DB,SOURCE_SDC,FLOW,THREADS,TIMING_ARGS)
+# It extracts SOURCE_DB into FOLDER/extraction the way sign-off does, scales each corner's wire capacitance by
+# sign-off's spread, and runs eco.tcl through the flow command FLOW, whose RESULTS_DIR receives 6_1_fill.odb and
+# whose LOG_DIR must be FOLDER/logs. TIMING_ARGS go to its timing repair. The second round of each level resizes
+# and inserts hold cells but does not rebuffer (POST_ROUTE_LATER_ROUND).
+POST_ROUTE_LATER_ROUND = -skip_buffering -skip_gate_cloning
+POST_ROUTE_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define post_route_round
 	mkdir -p $(1)/results $(1)/logs $(1)/reports $(1)/objects $(1)/extraction
-	EXTRACTION_DB=$(2) EXTRACTION_RULES=$(TOP_RCX_RULES) \
+	EXTRACTION_DB=$(2) EXTRACTION_RULES=$(POST_ROUTE_RCX_RULES) \
 	  EXTRACTION_TECH_LEF=$(KIT_VIEWS)/lef/sg13g2_tech.lef EXTRACTION_SPEF=$(1)/extraction/nominal.spef \
-	  nice -n 10 openroad -no_init -exit -threads $(TOP_THREADS) flow/knifefish/corner_extraction.tcl \
+	  nice -n 10 openroad -no_init -exit -threads $(5) flow/knifefish/corner_extraction.tcl \
 	  -log $(1)/extraction/extraction.log
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(1)/extraction/nominal.spef > $(1)/extraction/slow.spef
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(1)/extraction/nominal.spef > $(1)/extraction/fast.spef
 	grep -q '^\*C_UNIT 1.12 PF' $(1)/extraction/slow.spef && grep -q '^\*C_UNIT 0.88 PF' $(1)/extraction/fast.spef
-	$(call top_eco_flow,$(1)) run RUN_SCRIPT=$(abspath flow/knifefish/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	$(4) run RUN_SCRIPT=$(abspath flow/knifefish/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
 	  ECO_SOURCE_DB=$(2) ECO_SOURCE_SDC=$(3) ECO_SLOW_SPEF=$(1)/extraction/slow.spef \
-	  ECO_FAST_SPEF=$(1)/extraction/fast.spef
+	  ECO_FAST_SPEF=$(1)/extraction/fast.spef ECO_TIMING_ARGS="$(6)"
 	@grep "^ECO:" $(1)/logs/7_eco.log
 endef
 
 top-do-eco:
-	$(call top_eco_round,$(TOP_ECO_FIRST),$(TOP_BUILD)/results/6_final.odb,$(TOP_BUILD)/results/6_final.sdc)
-	$(call top_eco_round,$(TOP_ECO),$(TOP_ECO_FIRST)/results/6_1_fill.odb,$(TOP_ECO_FIRST)/results/6_1_fill.sdc)
+	$(call post_route_round,$(TOP_ECO_FIRST),$(TOP_BUILD)/results/6_final.odb,$(TOP_BUILD)/results/6_final.sdc,$(call top_eco_flow,$(TOP_ECO_FIRST)),$(TOP_THREADS))
+	$(call post_route_round,$(TOP_ECO),$(TOP_ECO_FIRST)/results/6_1_fill.odb,$(TOP_ECO_FIRST)/results/6_1_fill.sdc,$(call top_eco_flow,$(TOP_ECO)),$(TOP_THREADS),$(POST_ROUTE_LATER_ROUND))
 	$(call top_eco_flow,$(TOP_ECO)) do-6_report do-gds
 	@echo "top-eco: layout in $(TOP_ECO)/results/6_final.gds"
 
