@@ -123,6 +123,26 @@ foreach sram $srams {
     [expr {[clock_arrival $sram/B_CLK slow max] - [clock_arrival $sram/A_CLK slow max]}]]
 }
 
+# Clock each overflow flag from its SRAM's write clock net
+# The flag's path starts at the read data, as the write data's does, so it needs the read clock's lead as well, and
+# the tree may clock it earlier than B_CLK. In one run it clocked u_histogram0.overflow 0.38 ns before B_CLK (slow
+# corner), and the flag missed setup by 7 ps at sign-off, while every path that the flag starts had 2.9 ns or more to
+# spare.
+foreach sram $srams {
+  set engine [join [lrange [split $sram .] 0 end-2] .]
+  set flag [$block findInst "${engine}.overflow\$_DFF_P_"]
+  if {$flag eq "NULL"} {
+    error "Clocks: no overflow flag ${engine}.overflow\$_DFF_P_ beside $sram"
+  }
+  set flag_clock [$flag findITerm CLK]
+  set write_clock_net [[[$block findInst $sram] findITerm B_CLK] getNet]
+  $flag_clock disconnect
+  $flag_clock connect $write_clock_net
+  estimate_parasitics -placement
+  puts [format "Clocks: %s on the net of %s/B_CLK, %.3f ns against B_CLK %.3f ns (slow)" [$flag getName] $sram \
+    [clock_arrival [$flag getName]/CLK slow max] [clock_arrival $sram/B_CLK slow max]]
+}
+
 # Check the fanout again after the lead buffers
 split_clock_fanout 8
 
