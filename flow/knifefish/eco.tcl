@@ -373,14 +373,42 @@ foreach net [$block getNets] {
 }
 
 # Route, and repair antennas on the rerouted nets
+set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
 if { [dict size $nets] > 0 } {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
   detailed_route {*}$route_args
   for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
     repair_antennas
     guide_open_nets "after antenna repair $pass"
     detailed_route {*}$route_args
   }
+}
+
+# Route again, from new global routes, any net that the detailed router left without wires
+# In a second round on a partition the router left a port net (strip_phase[42]) unrouted, with its guides in place.
+proc unrouted_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" &&
+         [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend found $net
+    }
+  }
+  return $found
+}
+for {set pass 1} {$pass <= 2 && [llength [set unrouted [unrouted_nets]]] > 0} {incr pass} {
+  puts "ECO: [llength $unrouted] nets left without wires, first [[lindex $unrouted 0] getName], routed again from new\
+    global routes (pass $pass)"
+  global_route -start_incremental
+  foreach net $unrouted {
+    $net clearGuides
+    set iterm [lindex [$net getITerms] 0]
+    if { $iterm ne "" } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
 }
 
 # Stop on a net left without wires
