@@ -145,6 +145,8 @@ export ECO_SPLIT_BUFFER = sg13g2_buf_4
 # the tree net: on a trial of the new floorplan a pin at 0.148 ns, beside one that was buffered, left at 0.189 ns.
 export ECO_CLOCK_PIN_SLEW = 0.12
 export ECO_CLOCK_PIN_BUFFER = sg13g2_buf_2
+# A clock buffer driving more loads than the cells' fanout limit gets a copy of itself for half of them.
+export ECO_CLOCK_FANOUT = 8
 # A failing SRAM read path lined with repeaters gets these two in their place, at the SRAM pin and at the register.
 export ECO_READ_SOURCE_BUFFER = sg13g2_buf_16
 export ECO_READ_LOAD_BUFFER = sg13g2_buf_4
