@@ -112,10 +112,11 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "ECO: $clock_pin_buffers register clock pins given a buffer"
 
-# Split the loads of a clock buffer over the cells' fanout limit between it and a copy of it
+# Split the loads of a clock buffer over the cells' fanout limit into groups, each under a copy of the buffer
 # The tree builder can leave a root driving 16 buffers (clkbuf_0_hclk at the top in one run), and no repair in the
-# flow works on clock nets. The loads are split in order of x; the copy sits at the middle of its half. The limit is
-# ECO_CLOCK_FANOUT, or the cells' own fanout limit of 8 where a level's configuration does not set it.
+# flow works on clock nets. The loads are grouped in order of x, each group's copy sits at the group's middle, and
+# every load gets the same one more stage. The limit is ECO_CLOCK_FANOUT, or the cells' own fanout limit of 8 where
+# a level's configuration does not set it.
 set clock_fanout [expr {[info exists ::env(ECO_CLOCK_FANOUT)] ? $::env(ECO_CLOCK_FANOUT) : 8}]
 set clock_splits 0
 foreach inst [$block getInsts] {
@@ -138,19 +139,23 @@ foreach inst [$block getInsts] {
       continue
     }
     set loads [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
-    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-    set pins [lmap iterm $moved {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    set x [expr {[tcl::mathop::+ {*}[lmap iterm $moved {lindex [$iterm getAvgXY] 1}]] / [llength $moved]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap iterm $moved {lindex [$iterm getAvgXY] 2}]] / [llength $moved]}]
-    incr clock_splits
-    insert_buffer -buffer_cell [$master getName] -load_pins [get_pins $pins] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_clock_split_$clock_splits \
-      -net_name eco_clock_split_${clock_splits}_net
-    [$block findNet eco_clock_split_${clock_splits}_net] setSigType CLOCK
-    puts "ECO: clock driver [$inst getName] drove [llength $loads] loads, [llength $moved] moved to eco_clock_split_$clock_splits"
+    set groups [expr {int(ceil([llength $loads] / double($clock_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set pins [lmap iterm $members {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $members {lindex [$iterm getAvgXY] 1}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $members {lindex [$iterm getAvgXY] 2}]] / [llength $members]}]
+      incr clock_splits
+      insert_buffer -buffer_cell [$master getName] -load_pins [get_pins $pins] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_clock_split_$clock_splits \
+        -net_name eco_clock_split_${clock_splits}_net
+      [[lindex $members 0] getNet] setSigType CLOCK
+    }
+    puts "ECO: clock driver [$inst getName] drove [llength $loads] loads, now $groups copies of it"
   }
 }
-puts "ECO: $clock_splits clock nets split for fanout"
+puts "ECO: $clock_splits clock buffers added for fanout"
 
 # Replace the repeaters of a failing SRAM read path by two buffers
 # Where global placement puts a read register above or below the SRAM rows, the global router can take the SRAM
