@@ -19,12 +19,15 @@ built layout can give come from the release run, release 1.0:
 layouts of runs P3 (partition) and T6 (top) exactly, unless they are
 marked as run T5's, the last build at the 1,070 um outline.
 
-Release 1.2, the block as it now stands, holds the strip mask (``STRIP_CFG``
+Release 1.3, the block as it now stands, holds the strip mask (``STRIP_CFG``
 bit 15) and the synchronized reset of the histogram SRAMs' drivers, and was
 laid out again by a new run with release 1.0's floorplan, outline, pins,
 supply and clock structure, so the shapes and structure in these notes
-apply to it. Timing, clock arrival and area figures of its own layout are
-in the run record of release 1.2, and ``make handoff`` writes its views.
+apply to it. Both levels of it were repaired after routing on their
+extracted wires, and each histogram overflow flag is clocked from its
+SRAM's write clock net. Timing, clock arrival and area figures of its own
+layout are in the run record of release 1.3, and ``make handoff`` writes
+its views.
 
 Outline
 -------

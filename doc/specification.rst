@@ -749,7 +749,8 @@ whose all-ones term gathers across the pin row and fans back out, needs about
   tree's estimate, which raises the budget to at least 2.29 ns. Routing adds
   0.08 to 0.19 ns to the lead (0.642 ns in run P3). The read data to the
   overflow flag needs about 0.53 ns of routed lead, and the skew limit caps
-  it near 0.7 ns.
+  it near 0.7 ns. Each overflow flag is clocked from its SRAM's ``B_CLK``
+  net, so that it has the same lead.
 
 A placed trial of the engine against the real pin positions is timed at the
 slow corner in the first trial netlist.

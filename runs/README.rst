@@ -235,6 +235,36 @@ the flow's ``def2stream``, outside ``make pictures``.
      - 0
      - 349,321
      - :doc:`release_1_2`
+   * - P6
+     - ``channel_partition``, dadd931 brought to 968cd5b
+     - final, SIGNOFF OPEN (``slack``)
+     - -0.243 ns
+     - --
+     - +0.026 ns
+     - 0
+     - 0
+     - 412,094
+     - :doc:`release_1_3`
+   * - R1.3
+     - ``channel_partition``, 1abff15 brought to 02b24f0
+     - final, SIGNOFF PASS
+     - +0.064 ns
+     - 0
+     - +0.039 ns
+     - 0
+     - 0
+     - 413,453
+     - :doc:`release_1_3`
+   * - R1.3
+     - ``knifefish``, 1abff15 brought to 6c63fbb
+     - final, SIGNOFF PASS
+     - +0.077 ns
+     - 0
+     - +0.031 ns
+     - 0
+     - 0
+     - 353,784
+     - :doc:`release_1_3`
 
 Runs P3 and T6 were built in one clone, made at commit 3bd2b8f and pulled forward to 77155f1 as the fixes in
 :doc:`outline_closure` landed, each level restarting from the stage that a fix changed; ``make signoff`` at
@@ -264,3 +294,7 @@ Release 1.2 is a new run from the RTL, with the strip mask in it and the main re
 drivers on a clock edge. Rows P4 and P5 are earlier runs of ``make signoff`` in fresh clones that were stopped
 after the partition's sign-off, and rows R1.2 are the release run; :doc:`release_1_2` gives what each changed. P5's
 hold and area were not kept, since its build was reused.
+
+Release 1.3 is a new run from the RTL that closes release 1.2's two misses. Row P6 is the first run of
+``make signoff`` in a fresh clone, stopped in the top's sign-off, and rows R1.3 are the release run;
+:doc:`release_1_3` gives what each changed.
