@@ -211,6 +211,12 @@ Strict antenna reading, worst ratio             206.5 (2 gates)         218.3 (6
 Partition mutants, all and control              27 of 30, 17 of 20      27 of 30, 16 of 20, worse
 ==============================================  ======================  ======================================
 
+``make handoff`` in the release clone, brought to 7588c8a, which adds only these records, the README and the
+run's ``runs/signoff.csv``, wrote the 28 views with a manifest naming 7588c8a with a clean tree and both sign-offs
+``PASS``::
+
+  CHECK PASS handoff: 28 views, none missing or older than its database
+
 What was not run
 ----------------
 
