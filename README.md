@@ -57,7 +57,8 @@ holds it. Its files stay in the tree and run at commit a026fde: `eco/strip_mask.
 flat skew by 13 ps (`runs/release_1_1.rst`).
 
 `signoff run --release` passed at both levels on the release build (partition 30 checks, top 31), and `make handoff`
-wrote release 1.3's views (`runs/release_1_3.rst`).
+wrote release 1.3's views (`runs/release_1_3.rst`). CI (`.ci/run`, empty `HOME`) passed on clean clones of 02b24f0 (23
+minutes, reduced job counts) and 5260fad (18 minutes); the commit after 5260fad changes only this README.
 
 ## Status
 
