@@ -123,24 +123,42 @@ foreach sram $srams {
     [expr {[clock_arrival $sram/B_CLK slow max] - [clock_arrival $sram/A_CLK slow max]}]]
 }
 
-# Clock each overflow flag from its SRAM's write clock net
+# Clock each overflow flag from a buffer of its own, fed from the net that feeds its SRAM's write clock leaf
 # The flag's path starts at the read data, as the write data's does, so it needs the read clock's lead as well, and
 # the tree may clock it earlier than B_CLK. In one run it clocked u_histogram0.overflow 0.38 ns before B_CLK (slow
 # corner), and the flag missed setup by 7 ps at sign-off, while every path that the flag starts had 2.9 ns or more to
-# spare.
+# spare. On the B_CLK net itself, the flag, which is placed with the logic that it feeds about 650 um from the SRAM,
+# took a clock pin buffer in the post-route repair and arrived 0.2 ns after B_CLK, past the skew limit. The buffer
+# stands beside the flag, and its size is the one that brings the flag nearest to B_CLK at the slow corner.
 foreach sram $srams {
   set engine [join [lrange [split $sram .] 0 end-2] .]
   set flag [$block findInst "${engine}.overflow\$_DFF_P_"]
   if {$flag eq "NULL"} {
     error "Clocks: no overflow flag ${engine}.overflow\$_DFF_P_ beside $sram"
   }
-  set flag_clock [$flag findITerm CLK]
-  set write_clock_net [[[$block findInst $sram] findITerm B_CLK] getNet]
-  $flag_clock disconnect
-  $flag_clock connect $write_clock_net
+  set write_leaf [[[[[$block findInst $sram] findITerm B_CLK] getNet] getFirstOutput] getInst]
+  set feed_net [[$write_leaf findITerm A] getNet]
+  set buffer_name [string map {. _} $engine]_overflow_clock
+  lassign [$flag getLocation] flag_x flag_y
+  insert_buffer -buffer_cell [lindex $::env(READ_CLOCK_BUFFERS) 0] -load_pins [get_pins [$flag getName]/CLK] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net \
+    -location [list [ord::dbu_to_microns $flag_x] [ord::dbu_to_microns $flag_y]]
+  set buffer [[[[$flag findITerm CLK] getNet] getFirstOutput] getInst]
+  [[$flag findITerm CLK] getNet] setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed_net
+  set choices {}
+  foreach cell $::env(READ_CLOCK_BUFFERS) {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set offset [expr {[clock_arrival [$flag getName]/CLK slow max] - [clock_arrival $sram/B_CLK slow max]}]
+    lappend choices [list [expr {abs($offset)}] $cell $offset]
+  }
+  lassign [lindex [lsort -real -index 0 $choices] 0] miss cell offset
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
   estimate_parasitics -placement
-  puts [format "Clocks: %s on the net of %s/B_CLK, %.3f ns against B_CLK %.3f ns (slow)" [$flag getName] $sram \
-    [clock_arrival [$flag getName]/CLK slow max] [clock_arrival $sram/B_CLK slow max]]
+  puts [format "Clocks: %s from net %s through %s, %.3f ns from B_CLK of %s (slow)" [$flag getName] \
+    [$feed_net getName] $cell $offset $sram]
 }
 
 # Check the fanout again after the lead buffers
