@@ -645,7 +645,12 @@ their hold with buffers.
 
 The H-tree trunk, and every top clock net with pins on both sides of an SRAM
 row, are routed on Metal5 and TopMetal1 ahead of the other nets, and those
-routes are kept. The other clock nets take the signal layers. The flow
+routes are kept. The other clock nets take the signal layers. A clock net
+whose global route runs more than twice its pins' half perimeter, and 300 um
+more, is routed again alone on Metal5 and TopMetal1, and takes that route
+where it is at least a quarter shorter. The router can otherwise take a
+tree net round a partition when the channel along its pins is full, and the
+leaf at its far end then arrives late enough to break the skew limit. The flow
 scales the platform's wire capacitance at the top by 1.8 at the slow corner
 and 1.4 at the fast corner, because the top's long nets round the SRAM block
 extract at about 1.6 times the estimate, and repairs made on the estimate
@@ -749,8 +754,11 @@ whose all-ones term gathers across the pin row and fans back out, needs about
   tree's estimate, which raises the budget to at least 2.29 ns. Routing adds
   0.08 to 0.19 ns to the lead (0.642 ns in run P3). The read data to the
   overflow flag needs about 0.53 ns of routed lead, and the skew limit caps
-  it near 0.7 ns. Each overflow flag is clocked from its SRAM's ``B_CLK``
-  net, so that it has the same lead.
+  it near 0.7 ns. Each overflow flag has a clock buffer of its own beside
+  it, fed from the net that feeds its SRAM's ``B_CLK`` leaf and sized to
+  bring the flag nearest ``B_CLK``, so that it has the same lead. On the
+  ``B_CLK`` net itself, about 650 um from the flag, the flag's clock slew
+  needed a buffer after routing, which made it 0.2 ns later than ``B_CLK``.
 
 A placed trial of the engine against the real pin positions is timed at the
 slow corner in the first trial netlist.

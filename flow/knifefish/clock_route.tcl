@@ -56,6 +56,20 @@ foreach net [$block getNets] {
 # take one trunk net each, and the rest share out the other nets.
 set_routing_layers -signal Metal5-$::env(MAX_ROUTING_LAYER)
 pin_access
+
+# Route the nets listed in CLOCK_ROUTE_NET_FILE, if set, together in this session
+# global_route.tcl lists there the clock nets that the router took far round, one name a line.
+if { [info exists ::env(CLOCK_ROUTE_NET_FILE)] } {
+  set channel [open $::env(CLOCK_ROUTE_NET_FILE)]
+  set named [split [string trim [read $channel]] "\n"]
+  close $channel
+  set_nets_to_route $named
+  global_route
+  write_global_route_segments $::env(CLOCK_SEGMENTS)
+  puts "Clock routes: [llength $named] listed nets in $::env(CLOCK_SEGMENTS)"
+  exit
+}
+
 set trunk [lrange $clock_nets 0 [expr {$trunk_count - 1}]]
 set branches [lrange $clock_nets $trunk_count end]
 set trunk_batches $::env(CLOCK_ROUTE_TRUNK_BATCHES)

@@ -125,6 +125,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# A clock net whose global route runs over twice its pins' half perimeter, and 300 um more, is routed again alone
+export CLOCK_DETOUR_RATIO = 2
+export CLOCK_DETOUR_UM = 300
 # The router's negotiation still moved the last overflowed edges beside the SRAM block at its 30th round, with 71%
 # of the capacity free, so it gets 100 rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
