@@ -123,16 +123,16 @@ foreach sram $srams {
     [expr {[clock_arrival $sram/B_CLK slow max] - [clock_arrival $sram/A_CLK slow max]}]]
 }
 
-# Clock each overflow flag from a leaf of its own beside its SRAM's write clock leaf
+# Clock each overflow flag from a buffer of its own, fed from the net that feeds its SRAM's write clock leaf
 # The flag's path starts at the read data, as the write data's does, so it needs the read clock's lead as well, and
 # the tree may clock it earlier than B_CLK. In one run it clocked u_histogram0.overflow 0.38 ns before B_CLK (slow
 # corner), and the flag missed setup by 7 ps at sign-off, while every path that the flag starts had 2.9 ns or more to
-# spare. The flag is placed with the logic that it feeds, about 650 um from the SRAM. On the B_CLK net itself it took
-# a clock pin buffer in the post-route repair and arrived 0.2 ns after B_CLK, past the skew limit, and a buffer
-# beside the flag loaded the net that feeds the B_CLK leaf with that wire, which made B_CLK 0.09 ns later. So the
-# flag's leaf stands beside the B_CLK leaf, on the same input net, and drives the wire to the flag. Its size is the
-# one that brings the flag nearest to B_CLK at the slow corner, among those that leave the flag's clock slew a fifth
-# under the post-route repair's limit for a clock pin buffer.
+# spare. The flag is placed with the logic that it feeds, about 600 um from the B_CLK leaf. On the B_CLK net itself
+# it took a clock pin buffer in the post-route repair and arrived 0.2 ns after B_CLK, past the skew limit. A buffer
+# beside the flag loaded the leaf's input net with that wire and made B_CLK 0.09 ns later on the routed partition,
+# and one beside the leaf left 0.12 ns of slew at the flag at the tree's estimate. So the buffer stands halfway
+# between them. Its size is the one that brings the flag nearest to B_CLK at the slow corner, among those that leave
+# the flag's clock slew a fifth under the post-route repair's limit for a clock pin buffer.
 foreach sram $srams {
   set engine [join [lrange [split $sram .] 0 end-2] .]
   set flag [$block findInst "${engine}.overflow\$_DFF_P_"]
@@ -143,9 +143,11 @@ foreach sram $srams {
   set feed_net [[$write_leaf findITerm A] getNet]
   set buffer_name [string map {. _} $engine]_overflow_clock
   lassign [$write_leaf getLocation] leaf_x leaf_y
+  lassign [$flag getLocation] flag_x flag_y
   insert_buffer -buffer_cell [lindex $::env(READ_CLOCK_BUFFERS) 0] -load_pins [get_pins [$flag getName]/CLK] \
     -buffer_name $buffer_name -net_name ${buffer_name}_net \
-    -location [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]]
+    -location [list [ord::dbu_to_microns [expr {($leaf_x + $flag_x) / 2}]] \
+      [ord::dbu_to_microns [expr {($leaf_y + $flag_y) / 2}]]]
   set buffer [[[[$flag findITerm CLK] getNet] getFirstOutput] getInst]
   [[$flag findITerm CLK] getNet] setSigType CLOCK
   [$buffer findITerm A] disconnect
@@ -166,8 +168,8 @@ foreach sram $srams {
   lassign [lindex [lsort -real -index 0 $choices] 0] miss cell offset
   $buffer swapMaster [[ord::get_db] findMaster $cell]
   estimate_parasitics -placement
-  puts [format "Clocks: %s from net %s through %s beside %s, %.3f ns from B_CLK of %s (slow)" [$flag getName] \
-    [$feed_net getName] $cell [$write_leaf getName] $offset $sram]
+  puts [format "Clocks: %s from net %s through %s, %.3f ns from B_CLK of %s (slow)" [$flag getName] \
+    [$feed_net getName] $cell $offset $sram]
 }
 
 # Check the fanout again after the lead buffers
