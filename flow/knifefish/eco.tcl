@@ -224,7 +224,13 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_
 }
 puts "ECO: $rebuffered SRAM read paths given two buffers in place of their repeaters"
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+# Add no repeaters for wire length, only for slew and capacitance
+# Judged on a length estimated from the cells' places, a routed net of 857 um to a partition's SRAM address pin got
+# an sg13g2_buf_1 repeater in each round, and the later round's one drove 145 fF to the pin with 1.23 ns of slew at
+# sign-off, since nothing judged that round's changes on their wires. The extraction finds a net too long for its
+# driver by its slew.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
+  -max_wire_length $::env(ECO_MAX_WIRE_UM)
 
 # Split each net that still misses its slew or capacitance limit at the point halfway along its routed wire
 # repair_design judges a wire from its cells' places, so it leaves a net that the router took round the SRAM block
