@@ -112,6 +112,8 @@ export TOP_DELAY_STAGES = 4
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 150
 export CTS_SNAPSHOTS = 1
+# A tree buffer whose loads' centroid lies farther than this is moved there (post_cts.tcl)
+export TREE_BUFFER_REACH_UM = 300
 export SRAM_CLOCK_BUFFERS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
 export SRAM_READ_LEAD = 0.4
 export SRAM_CLOCK_STAGE_NS = 0.25

@@ -53,6 +53,36 @@ proc delay_line {} {
   }
 }
 
+# Move each tree buffer that stands far from its loads to their middle
+# The tree builder leaves a buffer at its branch point even when all its loads lie to one side. In one run
+# clkbuf_5_29_0_clk_top_regs stood 750 um east of its six leaves, across an SRAM, their inputs slewed 0.5 ns at the
+# estimate, and they were the latest leaves of the tree. A buffer whose loads' centroid lies more than
+# TREE_BUFFER_REACH_UM from it is moved to that centroid, so that its parent drives the long wire to one input.
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] } {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lrange [$iterm getAvgXY] 1 2
+  }]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  lassign [$inst getLocation] buffer_x buffer_y
+  set distance [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+  if { $distance > $::env(TREE_BUFFER_REACH_UM) } {
+    $inst setLocation $x $y
+    incr moved_buffers
+    puts [format "Clocks: %s moved %.0f um to the middle of its %d loads" [$inst getName] $distance [llength $loads]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Clocks: $moved_buffers tree buffers moved to their loads"
+
 # Read the partition's clock insertion from its slow Liberty view
 set liberty [open $::env(PARTITION_VIEWS)/channel_partition_slow.lib]
 set text [read $liberty]
