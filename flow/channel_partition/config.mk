@@ -111,8 +111,6 @@ export AREA_RECOVERY_SETUP_MARGIN = 0.5
 export ECO_SDC = $(SDC_FILE)
 export ECO_PARASITICS_FILE = $(PROJECT_ROOT)/flow/knifefish/parasitics.tcl
 export ECO_SLEW_MARGIN = 10
-# No repeater for wire length in the post-route repair (eco.tcl)
-export ECO_MAX_WIRE_UM = 10000
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03

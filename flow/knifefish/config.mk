@@ -141,8 +141,6 @@ export ECO_SDC = $(SDC_FILE)
 export ECO_PARASITICS_FILE = $(LAYER_PARASITICS_FILE)
 export ECO_KEEP_PORTS = strip_*
 export ECO_SLEW_MARGIN = 10
-# No repeater for wire length in the post-route repair (eco.tcl)
-export ECO_MAX_WIRE_UM = 10000
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03

@@ -224,13 +224,15 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_
 }
 puts "ECO: $rebuffered SRAM read paths given two buffers in place of their repeaters"
 
-# Add no repeaters for wire length, only for slew and capacitance
-# Judged on a length estimated from the cells' places, a routed net of 857 um to a partition's SRAM address pin got
-# an sg13g2_buf_1 repeater in each round, and the later round's one drove 145 fF to the pin with 1.23 ns of slew at
-# sign-off, since nothing judged that round's changes on their wires. The extraction finds a net too long for its
-# driver by its slew.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
-  -max_wire_length $::env(ECO_MAX_WIRE_UM)
+# Repair slew and capacitance in the first round only
+# repair_design places and sizes its buffers by the cells' places, and nothing judges a later round's changes on
+# their wires. In one run the second round gave the 890 um routed net to a partition SRAM's B_ADDR[7] an
+# sg13g2_buf_1, which drove 145 fF with 1.23 ns of slew at sign-off. A later round, which does not rebuffer
+# (ECO_TIMING_ARGS has -skip_buffering), splits its violators along their routed wires below instead.
+set timing_args [expr {[info exists ::env(ECO_TIMING_ARGS)] ? $::env(ECO_TIMING_ARGS) : {}}]
+if { "-skip_buffering" ni $timing_args } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
 
 # Split each net that still misses its slew or capacitance limit at the point halfway along its routed wire
 # repair_design judges a wire from its cells' places, so it leaves a net that the router took round the SRAM block
@@ -270,7 +272,6 @@ puts "ECO: $split nets split along their wires"
 # below does not see, so the timing repair makes neither.
 # A later round gives ECO_TIMING_ARGS, since it reads global routes that the round before left on cells that its
 # antenna repair pushed aside: the resizer's rebuffering there stopped with RSZ-0074 on a partition.
-set timing_args [expr {[info exists ::env(ECO_TIMING_ARGS)] ? $::env(ECO_TIMING_ARGS) : {}}]
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap \
   -skip_buffer_removal {*}$timing_args
 report_corner_slack "ECO repaired" $corners
