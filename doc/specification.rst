@@ -640,6 +640,14 @@ hold on the read ports, which is 0.85 to 1.03 ns at the slow corner and 0.34
 to 0.40 ns at the fast corner. The write port's address and control pay
 their hold with buffers.
 
+The ring SRAMs are the earliest sinks of the chip and the partitions'
+``B_CLK`` pins and overflow flags the latest, about 0.27 ns after the
+partition registers' mean. So the top's repair after routing holds each
+ring SRAM's lead to at most 0.3 ns over the top registers' mean, with one
+more buffer or delay cell at its ``A_CLK`` where the routed tree gives more.
+The ring read paths have over 1 ns of setup to spare, and hold repair pays
+the rest of the read port's input hold.
+
 ``hclk`` has its own tree from the west port to the AHB slave and the
 ``hclk`` side of the bridge, in the spine west of the keep-out.
 

@@ -152,6 +152,11 @@ export ECO_CLOCK_PIN_SLEW = 0.12
 export ECO_CLOCK_PIN_BUFFER = sg13g2_buf_2
 # A clock buffer driving more loads than the cells' fanout limit gets a copy of itself for half of them.
 export ECO_CLOCK_FANOUT = 8
+# Hold each ring SRAM's read clock to at most this lead over the top registers' mean after routing, so that the skew
+# over all sinks stays within its limit (eco.tcl)
+export ECO_READ_CLOCK_LEAD_MAX = 0.3
+export ECO_READ_CLOCK_SRAM = $(SRAM)
+export ECO_READ_CLOCK_BUFFERS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1
 # A failing SRAM read path lined with repeaters gets these two in their place, at the SRAM pin and at the register.
 export ECO_READ_SOURCE_BUFFER = sg13g2_buf_16
 export ECO_READ_LOAD_BUFFER = sg13g2_buf_4

@@ -157,6 +157,72 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $clock_splits clock buffers added for fanout"
 
+# Delay each ring SRAM's read clock that leads the top registers by more than ECO_READ_CLOCK_LEAD_MAX
+# The tree step sets the lead at SRAM_READ_LEAD on the estimate. In one run the routed top's registers came 0.1 ns
+# before the partitions' and the ring SRAMs' A_CLK 0.40 ns before the top registers, at 2.112 to 2.177 ns in flat
+# timing, while the partitions' B_CLK and overflow flags came at 2.92 to 2.98 ns: 0.866 ns of skew over all sinks.
+# Such a read clock gets one more buffer beside its pin, of the size in ECO_READ_CLOCK_BUFFERS that leaves the
+# largest lead within the limit. Only the top sets the limit.
+if { [info exists ::env(ECO_READ_CLOCK_LEAD_MAX)] } {
+  proc rise_arrival { pin } {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ (\S+) \S+ \S+ \^ \(clock} [$path tag] -> scene] && $scene eq "slow" } {
+        set time [sta::time_sta_ui [$path arrival]]
+        if { $found eq "" || $time > $found } {
+          set found $time
+        }
+      }
+    }
+    $paths finish
+    return $found
+  }
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { $master eq "channel_partition" || [string match RM_IHPSG13_* $master] } {
+      continue
+    }
+    lappend times [rise_arrival $pin]
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set read_clock_buffers 0
+  foreach sram [instances_of_master $::env(ECO_READ_CLOCK_SRAM)] {
+    set pin [get_pins [$sram getName]/A_CLK]
+    set lead [expr {$register_mean - [rise_arrival $pin]}]
+    if { $lead <= $::env(ECO_READ_CLOCK_LEAD_MAX) } {
+      puts [format "ECO: %s A_CLK %.3f ns ahead of the top registers" [$sram getName] $lead]
+      continue
+    }
+    set box [[$sram findITerm A_CLK] getBBox]
+    incr read_clock_buffers
+    insert_buffer -buffer_cell [lindex $::env(ECO_READ_CLOCK_BUFFERS) 0] -load_pins $pin \
+      -buffer_name eco_read_clock_$read_clock_buffers -net_name eco_read_clock_${read_clock_buffers}_net \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    [[$sram findITerm A_CLK] getNet] setSigType CLOCK
+    set buffer [[[[$sram findITerm A_CLK] getNet] getFirstOutput] getInst]
+    set best ""
+    foreach cell $::env(ECO_READ_CLOCK_BUFFERS) {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      sta::worst_slack_cmd max
+      set new_lead [expr {$register_mean - [rise_arrival $pin]}]
+      if { $new_lead <= $::env(ECO_READ_CLOCK_LEAD_MAX) && ($best eq "" || $new_lead > [lindex $best 1]) } {
+        set best [list $cell $new_lead]
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 925 "ECO: no cell of ECO_READ_CLOCK_BUFFERS brings [$sram getName] A_CLK within the lead limit"
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    puts [format "ECO: %s A_CLK %.3f ns ahead of the top registers, now %.3f ns behind an %s" [$sram getName] $lead \
+      [lindex $best 1] [lindex $best 0]]
+  }
+  puts "ECO: $read_clock_buffers SRAM read clocks given a buffer"
+}
+
 # Replace the repeaters of a failing SRAM read path by two buffers
 # Where global placement puts a read register above or below the SRAM rows, the global router can take the SRAM
 # output round the whole block, and the repair after it lines that detour with repeaters, which the timing repair can
