@@ -14,20 +14,15 @@ outline from the flow's settings (``flow/knifefish/config.mk``,
 ``flow/channel_partition/config.mk``) and its floorplan, macro placement,
 pin placement, power grid and H-tree scripts in ``flow/knifefish``. The
 abstract of the release run gives the exact shapes. Figures that only a
-built layout can give come from the release run, release 1.0:
-``make signoff`` from an empty build at commit f73c6bf, which rebuilt the
-layouts of runs P3 (partition) and T6 (top) exactly, unless they are
-marked as run T5's, the last build at the 1,070 um outline.
-
-Release 1.3, the block as it now stands, holds the strip mask (``STRIP_CFG``
-bit 15) and the synchronized reset of the histogram SRAMs' drivers, and was
-laid out again by a new run with release 1.0's floorplan, outline, pins,
-supply and clock structure, so the shapes and structure in these notes
-apply to it. Both levels of it were repaired after routing on their
-extracted wires, and each histogram overflow flag is clocked from its
-SRAM's write clock net. Timing, clock arrival and area figures of its own
-layout are in the run record of release 1.3, and ``make handoff`` writes
-its views.
+built layout can give come from the release run of release 1.4, the block
+as it now stands (run record of release 1.4): ``make signoff`` at commit
+4f26e9c, with the top's post-route repair and sign-off run again at commit
+97208f1. Release 1.4 holds the strip mask (``STRIP_CFG`` bit 15) and the
+synchronized reset of the histogram SRAMs' drivers, and keeps release 1.0's
+floorplan, outline, pins, supply and clock structure. Each histogram
+overflow flag is clocked from a buffer of its own, fed where its SRAM's
+write clock leaf is fed, and the ring SRAMs' read clocks lead the top's
+registers by at most 0.3 ns.
 
 Outline
 -------
@@ -179,8 +174,8 @@ corner, because the insertion delay scales with the corner.
 =========  =====================  =====================  =====================
 Clock      Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
 =========  =====================  =====================  =====================
-``clk``    2.406 ns               1.540 ns               1.056 ns
-``hclk``   0.588 ns               0.368 ns               0.240 ns
+``clk``    2.437 ns               1.554 ns               1.061 ns
+``hclk``   0.567 ns               0.356 ns               0.233 ns
 =========  =====================  =====================  =====================
 
 These are the release run's insertion delays from the clock port to the mean
@@ -190,9 +185,9 @@ value with the 5% derates, which the constraints use as the reference of
 every port budget (sign-off records them as
 ``clock_arrival_clk_func_slow_1p08V_125C_ns`` and so on). The partitions'
 registers arrive at the same mean. In the release run's flat timing at the
-slow corner, with the late derate, the 14,356 partition sinks arrive
-between 2.186 and 2.898 ns and the 2,719 top sinks between 2.134 and
-2.634 ns.
+slow corner, with the late derate, the 14,468 partition sinks arrive
+between 2.318 and 2.982 ns and the 2,719 top sinks between 2.301 and
+2.686 ns.
 
 The hand-off constraints write these arrivals into every port delay, so
 that each delay is a number from the edge at the clock port. Their header
@@ -286,18 +281,18 @@ shared out as 1.5% inside the partition and 1.5% at the top.
 ==========================  ======  ==========================  ==========================
 Level                       Share   Release run, ``VDD``        Release run, ``VSS``
 ==========================  ======  ==========================  ==========================
-Partition                   1.5%    0.057% (0.682 mV)           0.056% (0.669 mV)
-Top                         1.5%    0.191% (2.30 mV)            0.183% (2.19 mV)
-Both levels                 3%      0.248%                      0.238%
+Partition                   1.5%    0.063% (0.760 mV)           0.069% (0.826 mV)
+Top                         1.5%    0.196% (2.35 mV)            0.217% (2.60 mV)
+Both levels                 3%      0.259%                      0.286%
 ==========================  ======  ==========================  ==========================
 
 Sign-off computes the static drop at the typical corner, 1.2 V. It takes
 the feed points at the die edges as ideal supplies for the top, and the
 partition's TopMetal1 pins for the partition, so the drop in your grid up
 to the feed points is not in these figures. On the sustained workload at
-the typical corner the block draws 71.6 mW in the release run, 13.8 mW of
+the typical corner the block draws 72.8 mW in the release run, 14.1 mW of
 it in each partition. The top's worst drop lies just east of the keep-out
-(x = 907 to 945 um, y = 1,398 to 1,470 um), the point of the spine farthest
+(x = 924 to 964 um, y = 1,406 to 1,471 um), the point of the spine farthest
 along the straps from both die edges. In run T5 the straps at the keep-out's
 height were cut by it and fed beside it, inside the die. They now cross it
 and are fed at the die edges only.
@@ -329,7 +324,7 @@ To test the block:
    clocks on the same edges, as the shift simulation does. ``scan_en`` also
    opens every clock gate, since it drives their test enables.
 3. Give every scan port 10 ns of the period outside the block, counted
-   from the mean register arrival of its clock (2.406 ns after the edge at
+   from the mean register arrival of its clock (2.437 ns after the edge at
    ``clk`` at the slow corner in the release run). An input, ``scan_en``
    included, must therefore change within 10 ns of that arrival, and an
    output is valid 10 ns before the next one. The shift simulation changes
@@ -356,8 +351,8 @@ the release run. The shift mode holds ``test_mode`` at 1 and leaves
 ``scan_en`` free, so it times the scan enable tree to every scan select pin
 and clock-gate test enable, in setup and hold, and the capture edge after
 ``scan_en`` falls, at the 40 ns period. In the release run's flat timing,
-``scan_en`` keeps +15.650 ns of setup (to a partition clock gate) and
-+0.407 ns of hold (to a scan select pin of the top). Between ``clk`` and ``hclk`` its
+``scan_en`` keeps +14.974 ns of setup (to a partition clock gate) and
++0.355 ns of hold (to a scan select pin of the top). Between ``clk`` and ``hclk`` its
 exceptions start at each clock's registers, so that ``scan_en`` keeps its
 setup and hold checks at the ``hclk`` chain.
 
@@ -505,20 +500,20 @@ Corner     Tap arrival that     Release run, partitions       Release run, parti
            the strip minimum    0 and 2                       1 and 3
            assumes
 =========  ===================  ============================  ============================
-Slow       1.25 ns              1.138 and 1.139 ns            1.142 and 1.143 ns
-Typical    0.85 ns              0.734 ns                      0.737 and 0.738 ns
-Fast       0.65 ns              0.508 ns                      0.511 ns
+Slow       1.25 ns              1.131 ns                      1.132 and 1.133 ns
+Typical    0.85 ns              0.729 ns                      0.731 ns
+Fast       0.65 ns              0.504 and 0.505 ns            0.506 ns
 =========  ===================  ============================  ============================
 
 A tap arrival is the late arrival at a partition's clock pin from the
 ``clk`` port, with the 5% late derate. The assumed arrivals are later than
 the release run's,
-by 0.11 ns at the slow and typical corners and 0.14 ns at the fast corner,
+by 0.12 ns at the slow and typical corners and 0.14 ns at the fast corner,
 so the partition's strip hold repair covers the built tree.
 
 The one constraint set holds in all four placements for these reasons:
 
-* The taps arrive within 5 ps of each other in the release run, against
+* The taps arrive within 2 ps of each other in the release run, against
   100 ps allowed, and every budget counts from the partition's own mean
   arrival.
 * The south pair is only mirrored about the x axis, so every pin keeps its
@@ -530,8 +525,8 @@ The one constraint set holds in all four placements for these reasons:
   1.7 mm, register to register.
 
 Flat timing of both levels with sign-off's extraction closes in the release
-run in both modes at the slow and fast corners (functional setup +0.065 ns
-and hold +0.149 ns at the slow corner, hold +0.034 ns at the fast corner).
+run in both modes at the slow and fast corners (functional setup +0.064 ns
+and hold +0.097 ns at the slow corner, hold +0.030 ns at the fast corner).
 
 Hand-off views
 --------------
@@ -578,12 +573,12 @@ What was not checked
 * The IR analysis is static, with ideal supplies at the feed points.
   Dynamic drop was not analysed. Electromigration is bounded on the supply
   nets only, from the static analysis's average currents against the
-  technology LEF's limits without derating (``make supply-em``, worst 49.1%
+  technology LEF's limits without derating (``make supply-em``, worst 68.2%
   of the Metal1 limit). Signal nets were not checked.
 * The top abstract carries no antenna figures on its pins, so your
   router's antenna check cannot see the gates behind them. Inside the block,
   a stricter reading of the kit's antenna deck (``make top-antenna-strict``)
-  finds two SRAM inputs at a metal ratio between 200 and 220.
+  finds no SRAM inputs at a metal ratio between 200 and 220.
 * The port budgets assume that your tree brings the neighbours' clocks to
   this block's mean arrival. The chip-level paths to the samplers, the
   serializer, the DAQ receiver and the AHB master were not timed.

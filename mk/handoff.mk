@@ -12,7 +12,7 @@ HANDOFF_CHECK = $(or $(PYTHON_EXE),python3) scripts/handoff/manifest.py
 # Release run
 # The views are taken from the databases and extraction of the last make signoff. Nothing here builds a level, so a
 # view that is missing or older than its database fails the hand-off instead.
-HANDOFF_RELEASE = 1.3
+HANDOFF_RELEASE = 1.4
 TOP_RESULTS = build/knifefish/eco/results
 HANDOFF_PARTITION_RESULTS = build/channel_partition/results/ihp-sg13g2/channel_partition/base
 HANDOFF_PARTITION_VIEWS = build/channel_partition/views

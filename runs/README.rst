@@ -265,6 +265,46 @@ the flow's ``def2stream``, outside ``make pictures``.
      - 0
      - 353,784
      - :doc:`release_1_3`
+   * - P7
+     - ``channel_partition``, 7b01fc9
+     - final, SIGNOFF FAIL (``electrical``)
+     - +0.071 ns
+     - 0
+     - +0.049 ns
+     - 0
+     - 0
+     - 413,760
+     - :doc:`release_1_4`
+   * - P8
+     - ``channel_partition``, 7b01fc9 and 4f26e9c
+     - final, SIGNOFF PASS
+     - +0.070 ns
+     - 0
+     - +0.051 ns
+     - 0
+     - 0
+     - 413,770
+     - :doc:`release_1_4`
+   * - T7
+     - ``knifefish``, d77c45d and 4f26e9c
+     - final, SIGNOFF PASS, flat skew 0.866 ns
+     - +0.409 ns
+     - 0
+     - +0.050 ns
+     - 0
+     - 0
+     - 349,043
+     - :doc:`release_1_4`
+   * - R1.4
+     - ``knifefish``, repair and sign-off of T7 at 97208f1 (partition: P8)
+     - final, SIGNOFF PASS
+     - +0.408 ns
+     - 0
+     - +0.033 ns
+     - 0
+     - 0
+     - 349,294
+     - :doc:`release_1_4`
 
 Runs P3 and T6 were built in one clone, made at commit 3bd2b8f and pulled forward to 77155f1 as the fixes in
 :doc:`outline_closure` landed, each level restarting from the stage that a fix changed; ``make signoff`` at
@@ -298,3 +338,7 @@ hold and area were not kept, since its build was reused.
 Release 1.3 is a new run from the RTL that closes release 1.2's two misses. Row P6 is the first run of
 ``make signoff`` in a fresh clone, stopped in the top's sign-off, and rows R1.3 are the release run;
 :doc:`release_1_3` gives what each changed.
+
+Release 1.4 is a new run that closes release 1.3's skew miss. Row P7 is the first run, whose partition sign-off
+failed; rows P8 and T7 are the second run, signed off at both levels but with 0.866 ns of flat skew; row R1.4 is the
+release, T7's top repaired and signed off again at 97208f1 with P8's partition. :doc:`release_1_4` gives each step.

@@ -3,18 +3,18 @@ channel_partition,bench_full_load_end_ns,32773
 channel_partition,bench_full_load_start_ns,22794
 channel_partition,bench_histogram_updates_per_crossing,6
 channel_partition,bench_trigger_strips_per_crossing,96
-channel_partition,cell_area_um2,413453
+channel_partition,cell_area_um2,413770
 channel_partition,core_area_um2,1.09765e+06
 channel_partition,die_area_um2,1.1321e+06
 channel_partition,excepted_endpoints,0
 channel_partition,exceptions,2
-channel_partition,hold_slack_ns,0.039449
+channel_partition,hold_slack_ns,0.051045
 channel_partition,period_ns,8.316
-channel_partition,power_mw,14.0377
-channel_partition,setup_slack_ns,0.063738
+channel_partition,power_mw,14.1032
+channel_partition,setup_slack_ns,0.069571
 channel_partition,synth_cells,14568
 channel_partition,timed_endpoints,24629
-channel_partition,wire_length_um,986601
+channel_partition,wire_length_um,989755
 channel_partition_strip_mask,bench_full_load_end_ns,32773
 channel_partition_strip_mask,bench_full_load_start_ns,22794
 channel_partition_strip_mask,bench_histogram_updates_per_crossing,6
@@ -35,19 +35,19 @@ knifefish,bench_full_load_end_ns,32773
 knifefish,bench_full_load_start_ns,22794
 knifefish,bench_histogram_updates_per_crossing,6
 knifefish,bench_trigger_strips_per_crossing,96
-knifefish,cell_area_um2,353784
+knifefish,cell_area_um2,349294
 knifefish,core_area_um2,6.05792e+06
 knifefish,die_area_um2,6.16578e+06
 knifefish,excepted_endpoints,344
 knifefish,exceptions,10
-knifefish,hold_slack_ns,0.030625
+knifefish,hold_slack_ns,0.032545
 knifefish,max_delays_ns,8
 knifefish,period_ns,8.316
-knifefish,power_mw,72.6384
-knifefish,setup_slack_ns,0.076637
+knifefish,power_mw,72.8134
+knifefish,setup_slack_ns,0.407718
 knifefish,synth_cells,11861
 knifefish,timed_endpoints,18228
-knifefish,wire_length_um,1.50597e+06
+knifefish,wire_length_um,1.49713e+06
 knifefish_strip_mask,bench_full_load_end_ns,32773
 knifefish_strip_mask,bench_full_load_start_ns,22794
 knifefish_strip_mask,bench_histogram_updates_per_crossing,6
